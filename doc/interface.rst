@@ -252,12 +252,8 @@ outcome.
 | Case                               | Outcome                                                                  |
 +====================================+==========================================================================+
 | Two beats of one pixel accepted in | They are applied in the round-robin arbitration order of the pixel's     |
-| the same cycle on different ports  | bank, whose grant pointer moves past each port granted. With both beats  |
-|                                    | of sub-frame 1 to 3 the result is the same in either order. With one     |
-|                                    | beat of sub-frame 0, the stored count is its count if it is applied      |
-|                                    | second, or the sum of both if it is applied first. With two beats of     |
-|                                    | sub-frame 0, the count of the beat applied second is stored. The order   |
-|                                    | is free.                                                                 |
+| the same cycle on different ports  | bank, whose grant pointer moves past each port granted. Every beat adds, |
+|                                    | so the stored count is the saturated sum of both in either order.        |
 +------------------------------------+--------------------------------------------------------------------------+
 | Two beats of one pixel accepted in | They are applied in acceptance order, whichever ports carry them. Each   |
 | different cycles                   | bank takes its oldest waiting beat first.                                |

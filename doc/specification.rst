@@ -149,9 +149,15 @@ and ``B_DLY`` are tied to 1.
 
 A beat is added in a read-modify-write. Its read is issued on port A, the read
 data is registered in the SRAM wrapper, and the 16-bit add runs from that
-register to port B in the next cycle. A beat of sub-frame 0 writes its counts,
-zero-extended. A beat of sub-frame 1 to 3 adds its counts to the stored ones
-and saturates at 65,535. Beats of one pixel are applied in acceptance order.
+register to port B in the next cycle. Every beat adds its counts to the stored
+ones and saturates at 65,535, whatever its sub-frame. Each word is 0 when its
+view opens (section 2.4), so the first beat of a pixel in a view sets its
+counts, which is the overwrite by a view's first sub-frame that the
+requirements ask for. The sub-frame field cannot mark that beat, because the
+trigger is asynchronous to the readout. A beat of sub-frame 0 can be accepted
+just before a close and belong to the closing view, and a beat of sub-frame 3
+just after one and belong to the next (design review, DR-12). The sub-frame
+field is therefore not read. Beats of one pixel are applied in acceptance order.
 Two beats of one pixel accepted in the same cycle on different ports are
 applied in arbitration order, and the interface document, section 8, gives the
 outcome.
@@ -166,8 +172,9 @@ sum from a forwarding register instead of the read data.
 The drain clears each word that it reads to keep the counts of one view out of
 the next. The clear is written through port B exactly two cycles after the
 drain read. No accumulation write falls into that slot, because the drain read
-took the place of an accumulation read. A pixel that misses its sub-frame-0
-beat adds its later beats to zero.
+took the place of an accumulation read. The drain reads every word of the
+closed half, and a close waits for the drain of the view before, so every word
+of a half is 0 when the half opens for accumulation.
 
 After a core reset, and at no other time, all words of both halves of all
 macros are written 0 while all readout ports stay not ready. The eight macros
@@ -678,19 +685,19 @@ bank are estimated from the data widths in the following table.
 =======  ==================================================================================
 Signals  Bus
 =======  ==================================================================================
-59       Beat to the bank (four 12-bit counts, 9-bit word address, sub-frame-0 flag, valid)
+58       Beat to the bank (four 12-bit counts, 9-bit word address, valid)
 1        Queue ready back to the crossbar
 11       Drain read (10-bit address, enable)
 65       Read data to the drain (four 16-bit counts, valid)
 6        Half select, clock enable, reset, scan enable, test mode
-142      Total
+141      Total
 =======  ==================================================================================
 
 Banks 0 and 1 are reached from below, and their channels open toward each other
-into the vertical gap between them. Their 284 signals rise through that gap on
+into the vertical gap between them. Their 282 signals rise through that gap on
 Metal2 and Metal4, which at a pitch of 0.48 um give 4.2 tracks a micrometre.
 With half of the tracks left to the cells in the gap and their pins, the buses
-need 136 um, and the two halos add 20 um. The gap is then 155 um wide.
+need 134 um, and the two halos add 20 um. The gap is 155 um wide.
 
 The buses of banks 2 and 3 arrive horizontally from the corner square. They
 cross the outer macro of each bank on Metal5, which the grid leaves to signals
@@ -914,7 +921,7 @@ Run             Content
 ``trigger``     Trigger high at reset release, triggers close together, late close, lost trigger
 ``link_ready``  ``link_ready`` toggling every cycle and in bursts at row ends
 ``ring``        Reads and writes of every register and of unmapped addresses
-``beats``       Missing sub-frame-0 beats, saturation, overwrite, reserved bits, an empty view
+``beats``       Missing and late sub-frame-0 beats, saturation, reserved bits, an empty view
 ``packer``      Escape boundaries at *k* = 0, long codes followed by escapes, mixed views
 ``random``      Random traffic on all ports, two seeds
 ==============  ===============================================================================

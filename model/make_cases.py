@@ -294,7 +294,7 @@ def check_packer_case(views):
 # ---------------------------------------------------------------------------
 
 def beat_rule_case():
-    """Missing sub-frame 0, saturation, overwrite, reserved bits, pixel 2047."""
+    """Missing sub-frame 0, saturation, late sub-frame 0, reserved bits, pixel 2047."""
     full = [BEAT_COUNT_MAX] * BINS
     saturating = [make_beat(70, subframe_of_beat(n), full[:3] + [0]) for n in range(16)]
     saturating.append(make_beat(70, 1, [BEAT_COUNT_MAX, 15, 16, 7]))
@@ -420,7 +420,8 @@ code short of an escape, because a mapped residual has at most 17 bits. Its
 third view mixes short codes with pixels of four escapes.
 
 The beats case covers missing sub-frame 0 beats, saturation at 65,535,
-sub-frame 0 overwrite, reserved beat bits set, pixel 2047 and an empty view.
+sub-frame 0 beats that arrive after other sub-frames of their pixel (they add
+like every other beat), reserved beat bits set, pixel 2047 and an empty view.
 Its ``K_INIT`` value of 0x1f is taken as 16.
 """
 

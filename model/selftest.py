@@ -201,10 +201,10 @@ def med_edges():
 # ---------------------------------------------------------------------------
 
 @test
-def saturation_and_overwrite():
-    expect(accumulate(65530, 1, 10) == COUNT_MAX, "saturation")
-    expect(accumulate(65530, 3, 5) == COUNT_MAX, "exact 65,535")
-    expect(accumulate(COUNT_MAX, 0, 3) == 3, "overwrite after saturation")
+def saturation_and_subframe_tag():
+    expect(accumulate(65530, 10) == COUNT_MAX, "saturation")
+    expect(accumulate(65530, 5) == COUNT_MAX, "exact 65,535")
+    expect(accumulate(COUNT_MAX, 3) == COUNT_MAX, "saturated count held")
     full = [BEAT_COUNT_MAX] * BINS
     beats = [make_beat(77, 1, full) for _ in range(17)]
     beats.append(make_beat(78, 2, [5, 5, 5, 5]))
@@ -212,7 +212,7 @@ def saturation_and_overwrite():
     beats.append(make_beat(78, 3, [1, 1, 1, 1]))
     counts, frame = single_view(beats)
     expect(counts[77 * BINS:78 * BINS] == [COUNT_MAX] * BINS, "saturated pixel")
-    expect(counts[78 * BINS:79 * BINS] == [10, 11, 12, 13], "overwritten pixel")
+    expect(counts[78 * BINS:79 * BINS] == [15, 16, 17, 18], "sub-frame 0 beat added")
     expect(decode_frame(frame).counts == counts, "round trip differs")
 
 

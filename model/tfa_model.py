@@ -42,9 +42,7 @@ def make_beat(pixel, subframe, counts, reserved=0):
     return data
 
 
-def accumulate(stored, subframe, count):
-    if subframe == 0:
-        return count
+def accumulate(stored, count):
     return min(stored + count, COUNT_MAX)
 
 
@@ -248,10 +246,10 @@ class TileAggregator:
             self.k_init_register = value & 0x1F
 
     def beat(self, data):
-        pixel, subframe, beat_counts = beat_fields(data)
+        pixel, _, beat_counts = beat_fields(data)
         for bin, count in enumerate(beat_counts):
             index = pixel * BINS + bin
-            self.counts[index] = accumulate(self.counts[index], subframe, count)
+            self.counts[index] = accumulate(self.counts[index], count)
 
     def close(self, late=False, lost=False):
         flags = FLAG_FIRST if self.first else 0
