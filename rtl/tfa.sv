@@ -59,7 +59,6 @@ module tfa #(
   logic [7:0]   push_bank;
   logic [23:0]  slot_bank;
   logic [107:0] slot_address;
-  logic [11:0]  slot_overwrite;
   logic [575:0] slot_counts;
   logic [11:0]  slot_pop;
   logic [3:0]   ingest_busy;
@@ -67,7 +66,6 @@ module tfa #(
 
   logic [3:0]   bank_beat_valid;
   logic [35:0]  bank_beat_address;
-  logic [3:0]   bank_beat_overwrite;
   logic [191:0] bank_beat_counts;
   logic [3:0]   bank_queue_pop;
   logic [3:0]   bank_busy;
@@ -169,7 +167,6 @@ module tfa #(
     .push_bank      (push_bank[1:0]),
     .slot_bank      (slot_bank[5:0]),
     .slot_address   (slot_address[26:0]),
-    .slot_overwrite (slot_overwrite[2:0]),
     .slot_counts    (slot_counts[143:0]),
     .slot_pop       (slot_pop[2:0])
   );
@@ -187,7 +184,6 @@ module tfa #(
     .push_bank      (push_bank[3:2]),
     .slot_bank      (slot_bank[11:6]),
     .slot_address   (slot_address[53:27]),
-    .slot_overwrite (slot_overwrite[5:3]),
     .slot_counts    (slot_counts[287:144]),
     .slot_pop       (slot_pop[5:3])
   );
@@ -205,7 +201,6 @@ module tfa #(
     .push_bank      (push_bank[5:4]),
     .slot_bank      (slot_bank[17:12]),
     .slot_address   (slot_address[80:54]),
-    .slot_overwrite (slot_overwrite[8:6]),
     .slot_counts    (slot_counts[431:288]),
     .slot_pop       (slot_pop[8:6])
   );
@@ -223,7 +218,6 @@ module tfa #(
     .push_bank      (push_bank[7:6]),
     .slot_bank      (slot_bank[23:18]),
     .slot_address   (slot_address[107:81]),
-    .slot_overwrite (slot_overwrite[11:9]),
     .slot_counts    (slot_counts[575:432]),
     .slot_pop       (slot_pop[11:9])
   );
@@ -240,12 +234,10 @@ module tfa #(
     .push_bank           (push_bank),
     .slot_bank           (slot_bank),
     .slot_address        (slot_address),
-    .slot_overwrite      (slot_overwrite),
     .slot_counts         (slot_counts),
     .slot_pop            (slot_pop),
     .bank_beat_valid     (bank_beat_valid),
     .bank_beat_address   (bank_beat_address),
-    .bank_beat_overwrite (bank_beat_overwrite),
     .bank_beat_counts    (bank_beat_counts),
     .bank_queue_pop      (bank_queue_pop),
     .busy                (crossbar_busy)
@@ -262,7 +254,6 @@ module tfa #(
     .scan_en         (scan_en),
     .beat_valid      (bank_beat_valid[0]),
     .beat_address    (bank_beat_address[8:0]),
-    .beat_overwrite  (bank_beat_overwrite[0]),
     .beat_counts     (bank_beat_counts[47:0]),
     .queue_pop       (bank_queue_pop[0]),
     .accumulate_half (accumulate_half),
@@ -280,7 +271,6 @@ module tfa #(
     .scan_en         (scan_en),
     .beat_valid      (bank_beat_valid[1]),
     .beat_address    (bank_beat_address[17:9]),
-    .beat_overwrite  (bank_beat_overwrite[1]),
     .beat_counts     (bank_beat_counts[95:48]),
     .queue_pop       (bank_queue_pop[1]),
     .accumulate_half (accumulate_half),
@@ -298,7 +288,6 @@ module tfa #(
     .scan_en         (scan_en),
     .beat_valid      (bank_beat_valid[2]),
     .beat_address    (bank_beat_address[26:18]),
-    .beat_overwrite  (bank_beat_overwrite[2]),
     .beat_counts     (bank_beat_counts[143:96]),
     .queue_pop       (bank_queue_pop[2]),
     .accumulate_half (accumulate_half),
@@ -316,7 +305,6 @@ module tfa #(
     .scan_en         (scan_en),
     .beat_valid      (bank_beat_valid[3]),
     .beat_address    (bank_beat_address[35:27]),
-    .beat_overwrite  (bank_beat_overwrite[3]),
     .beat_counts     (bank_beat_counts[191:144]),
     .queue_pop       (bank_queue_pop[3]),
     .accumulate_half (accumulate_half),

@@ -11,7 +11,6 @@ module tfa_bank (
   // crossbar transport
   input  logic        beat_valid,
   input  logic [8:0]  beat_address,
-  input  logic        beat_overwrite,
   input  logic [47:0] beat_counts,
   output logic        queue_pop,
 
@@ -33,7 +32,6 @@ module tfa_bank (
   logic        clock_enable;
 
   logic [8:0]  queue_address   [QUEUE_DEPTH];
-  logic        queue_overwrite [QUEUE_DEPTH];
   logic [47:0] queue_counts    [QUEUE_DEPTH];
   logic [1:0]  queue_write_pointer;
   logic [1:0]  queue_read_pointer;
@@ -43,19 +41,16 @@ module tfa_bank (
   logic        read_valid;
   logic        read_drain;
   logic [9:0]  read_address;
-  logic        read_overwrite;
   logic [47:0] read_counts;
 
   logic        hold_valid;
   logic        hold_drain;
   logic [9:0]  hold_address;
-  logic        hold_overwrite;
   logic [47:0] hold_counts;
 
   logic        add_valid;
   logic        add_drain;
   logic [9:0]  add_address;
-  logic        add_overwrite;
   logic [47:0] add_counts;
   logic        add_from_first;
   logic        add_from_second;
@@ -121,7 +116,6 @@ module tfa_bank (
   always_ff @(posedge bank_clk) begin
     if (beat_valid) begin
       queue_address[queue_write_pointer]   <= beat_address;
-      queue_overwrite[queue_write_pointer] <= beat_overwrite;
       queue_counts[queue_write_pointer]    <= beat_counts;
     end
   end
@@ -130,8 +124,8 @@ module tfa_bank (
   // Read slot
   // ---------------------------------------------------------------------------
 
-  // A drain read travels as an overwrite of zero counts, so its clear two
-  // cycles later takes the same write path as an accumulation.
+  // A drain read travels as a beat whose sum is forced to zero, so its clear
+  // two cycles later takes the same write path as an accumulation.
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -145,11 +139,9 @@ module tfa_bank (
   always_ff @(posedge bank_clk) begin
     if (drain_read) begin
       read_address   <= drain_address;
-      read_overwrite <= 1'b1;
       read_counts    <= 48'd0;
     end else if (queue_take) begin
       read_address   <= {accumulate_half, queue_address[queue_read_pointer]};
-      read_overwrite <= queue_overwrite[queue_read_pointer];
       read_counts    <= queue_counts[queue_read_pointer];
     end
   end
@@ -177,14 +169,12 @@ module tfa_bank (
   always_ff @(posedge bank_clk) begin
     if (hold_valid) begin
       add_address     <= hold_address;
-      add_overwrite   <= hold_overwrite;
       add_counts      <= hold_counts;
       add_from_first  <= add_valid & ~add_drain & (add_address == hold_address);
       add_from_second <= forward_first_valid & (forward_first_address == hold_address);
     end
     if (read_valid) begin
       hold_address   <= read_address;
-      hold_overwrite <= read_overwrite;
       hold_counts    <= read_counts;
     end
   end
@@ -206,8 +196,8 @@ module tfa_bank (
     for (int i = 0; i < 4; i++) begin
       logic [16:0] total;
       total = {1'b0, stored[i*16 +: 16]} + {5'b00000, add_counts[i*12 +: 12]};
-      if (add_overwrite)
-        sum[i*16 +: 16] = {4'b0000, add_counts[i*12 +: 12]};
+      if (add_drain)
+        sum[i*16 +: 16] = 16'h0000;
       else if (total[16])
         sum[i*16 +: 16] = 16'hFFFF;
       else

@@ -12,14 +12,12 @@ module tfa_crossbar (
   input  logic [7:0]   push_bank,
   input  logic [23:0]  slot_bank,
   input  logic [107:0] slot_address,
-  input  logic [11:0]  slot_overwrite,
   input  logic [575:0] slot_counts,
   output logic [11:0]  slot_pop,
 
   // bank transport, bank N in slice N
   output logic [3:0]   bank_beat_valid,
   output logic [35:0]  bank_beat_address,
-  output logic [3:0]   bank_beat_overwrite,
   output logic [191:0] bank_beat_counts,
   input  logic [3:0]   bank_queue_pop,
 
@@ -42,17 +40,14 @@ module tfa_crossbar (
   logic [2:0]  credit [4];
 
   logic [8:0]  granted_address [4];
-  logic        granted_overwrite [4];
   logic [47:0] granted_counts [4];
 
   logic [3:0]  stage1_valid;
   logic [8:0]  stage1_address [4];
-  logic        stage1_overwrite [4];
   logic [47:0] stage1_counts [4];
 
   logic [3:0]  stage2_valid;
   logic [8:0]  stage2_address [4];
-  logic        stage2_overwrite [4];
   logic [47:0] stage2_counts [4];
 
   // ---------------------------------------------------------------------------
@@ -171,11 +166,9 @@ module tfa_crossbar (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       granted_address[b]   = 9'd0;
-      granted_overwrite[b] = 1'b0;
       granted_counts[b]    = 48'd0;
       for (int k = 0; k < SLOTS; k++) begin
         granted_address[b]   = granted_address[b]   | ({9{grant[b][k]}}  & slot_address[k*9 +: 9]);
-        granted_overwrite[b] = granted_overwrite[b] | (grant[b][k]       & slot_overwrite[k]);
         granted_counts[b]    = granted_counts[b]    | ({48{grant[b][k]}} & slot_counts[k*48 +: 48]);
       end
     end
@@ -187,11 +180,9 @@ module tfa_crossbar (
     for (int b = 0; b < 4; b++) begin
       if (bank_granted[b]) begin
         stage1_address[b]   <= granted_address[b];
-        stage1_overwrite[b] <= granted_overwrite[b];
         stage1_counts[b]    <= granted_counts[b];
       end
       stage2_address[b]   <= stage1_address[b];
-      stage2_overwrite[b] <= stage1_overwrite[b];
       stage2_counts[b]    <= stage1_counts[b];
     end
   end
@@ -199,7 +190,6 @@ module tfa_crossbar (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_beat_address[b*9 +: 9]  = stage2_address[b];
-      bank_beat_overwrite[b]       = stage2_overwrite[b];
       bank_beat_counts[b*48 +: 48] = stage2_counts[b];
     end
   end

@@ -21,7 +21,6 @@ module tfa_ingest (
   output logic [1:0]   push_bank,
   output logic [5:0]   slot_bank,
   output logic [26:0]  slot_address,
-  output logic [2:0]   slot_overwrite,
   output logic [143:0] slot_counts,
   input  logic [2:0]   slot_pop
 );
@@ -67,7 +66,6 @@ module tfa_ingest (
       if (slot_push[i]) begin
         slot_bank[i*2 +: 2]     <= ro_data[49:48];
         slot_address[i*9 +: 9]  <= ro_data[58:50];
-        slot_overwrite[i]       <= ro_data[60:59] == 2'd0;
         slot_counts[i*48 +: 48] <= ro_data[47:0];
       end
     end

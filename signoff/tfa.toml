@@ -105,11 +105,11 @@ reason = "The flops are swapped for scan flops and stitched into chains after pl
 
 [[allow]]
 what   = "unread_input"
-names  = ["ro0_data[61]", "ro0_data[62]", "ro0_data[63]",
-          "ro1_data[61]", "ro1_data[62]", "ro1_data[63]",
-          "ro2_data[61]", "ro2_data[62]", "ro2_data[63]",
-          "ro3_data[61]", "ro3_data[62]", "ro3_data[63]"]
-reason = "Bits 63:61 of a beat are reserved and ignored by the specification's beat format."
+names  = ["ro0_data[59]", "ro0_data[60]", "ro0_data[61]", "ro0_data[62]", "ro0_data[63]",
+          "ro1_data[59]", "ro1_data[60]", "ro1_data[61]", "ro1_data[62]", "ro1_data[63]",
+          "ro2_data[59]", "ro2_data[60]", "ro2_data[61]", "ro2_data[62]", "ro2_data[63]",
+          "ro3_data[59]", "ro3_data[60]", "ro3_data[61]", "ro3_data[62]", "ro3_data[63]"]
+reason = "Bits 63:61 of a beat are reserved and ignored. Bits 60:59 carry the sub-frame, which the specification (section 2.3) leaves unread because every beat adds."
 
 # ===========================================================================
 # Decks
