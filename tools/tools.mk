@@ -26,6 +26,12 @@ IHP_SRAM_MODELS  = -DFUNCTIONAL \
                    -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 # $(call SIMULATE,FILELIST,TOP,PLUSARGS,EXTRA)
 SIMULATE         = poppy sim -nospecify $(IHP_CELL_MODELS) $(IHP_SRAM_MODELS) -f $(1) --top $(2) --seed 1 $(4) $(3)
+# $(call SIMULATE_TIMED,FILELIST,TOP,PLUSARGS,EXTRA,SCOPE,SDF): kit delays and
+# timing checks on, the scope annotated with the slow corner of the SDF
+SIMULATE_TIMED   = poppy sim $(IHP_CELL_MODELS) $(IHP_SRAM_MODELS) -sdf max:$(5)=$(6) \
+                   -f $(1) --top $(2) --seed 1 $(4) $(3)
+# $(call SIM_TIMING_CLEAN,LOG): the timed run's setup and hold checks all held
+SIM_TIMING_CLEAN = grep -q '^\[tchk\] timing checks .*: 0 violation(s)' $(1)
 SIM_VERSION      = poppy --version 2>&1 | head -1
 
 # -------------------------------------------------------------- equivalence --
