@@ -24,6 +24,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
 .PHONY: all model cases bench lanes synth synth-sky130 floorplan pdn place \
         cts route finish eco views power-sources check-final \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
+        scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 ci lanes \
         signoff clean FORCE
 all: place
@@ -187,6 +188,28 @@ scan-shift-fault: $(BUILD)/place/3_place.odb
 	    > build/faults/shift.log 2>&1; then echo "the shift simulation missed two swapped flops"; exit 1; fi
 	grep 'SCAN SHIFT FAIL' build/faults/shift.log
 
+# Scan shift through every chain of the routed netlist, with the slow corner's
+# delays of the routed parasitics and the cells' timing checks
+SHIFT_FINAL := $(BUILD)/final/shift
+scan-shift-final: $(BUILD)/final/6_final.odb
+	mkdir -p $(SHIFT_FINAL)
+	$(call LAYOUT,tests/scan/write_sdf.tcl,$(SHIFT_FINAL)/sdf.log)
+	tclsh tests/scan/chain_include.tcl $(BUILD)/place/scan_chains.txt $(SHIFT_FINAL)/scan_chains.svh
+	$(call SIMULATE_TIMED,tests/scan/shift.f,tfa_shift_tb,,+incdir+$(SHIFT_FINAL) $(BUILD)/final/6_final.v,tfa_shift_tb.dut,$(SHIFT_FINAL)/6_final_slow.sdf) \
+	    > $(SHIFT_FINAL)/shift.log 2>&1 || { tail -n 20 $(SHIFT_FINAL)/shift.log; exit 1; }
+	$(call SIM_TIMING_CLEAN,$(SHIFT_FINAL)/shift.log) || { echo "setup or hold checks failed during the shift"; exit 1; }
+	grep 'SCAN SHIFT' $(SHIFT_FINAL)/shift.log
+
+# The timed shift must fail when the core clock's root arrives 25 ns late
+scan-shift-final-fault: scan-shift-final
+	mkdir -p build/faults
+	sed -E 's/(INTERCONNECT clk_core clkbuf_0_clk_core\.A) \([^)]*\) \([^)]*\)/\1 (25.0::25.0) (25.0::25.0)/' \
+	    $(SHIFT_FINAL)/6_final_slow.sdf > build/faults/late_clock.sdf
+	grep -q 'INTERCONNECT clk_core clkbuf_0_clk_core.A (25.0::25.0)' build/faults/late_clock.sdf
+	if $(call SIMULATE_TIMED,tests/scan/shift.f,tfa_shift_tb,,+incdir+$(SHIFT_FINAL) $(BUILD)/final/6_final.v,tfa_shift_tb.dut,build/faults/late_clock.sdf) \
+	    > build/faults/shift_final.log 2>&1; then echo "the timed shift missed a late core clock"; exit 1; fi
+	grep 'SCAN SHIFT FAIL' build/faults/shift_final.log
+
 # No control output is unknown after reset, on the RTL and the synthesized netlist
 xcheck: $(BUILD)/synth/tfa.v
 	mkdir -p build/xcheck
@@ -226,7 +249,7 @@ early: $(BUILD)/place/3_place.odb
 SIGNOFF_CORES ?= 10
 signoff: $(BUILD)/final/6_final.odb
 	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) --out build/signoff/tfa
-	$(MAKE) --no-print-directory views check-floorplan check-final scan-shift xcheck lanes sky130
+	$(MAKE) --no-print-directory views check-floorplan check-final scan-shift scan-shift-final scan-shift-final-fault xcheck lanes sky130
 
 sky130: build/tfa_sky130/synth/tfa.v
 	signoff run signoff/tfa_sky130.toml --only lock,design,size --out build/signoff/sky130
