@@ -214,6 +214,34 @@ check-final: $(BUILD)/final/6_final.odb
 	    > $(BUILD)/final/check.log 2>&1 || { cat $(BUILD)/final/check.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(BUILD)/final/check.log
 
+# Asynchronous set and clear pins reached only from their own clock domain;
+# RESET_NETLIST may name the placed or final netlist instead
+.PHONY: reset-domains reset-domains-fault
+RESET_NETLIST ?= $(BUILD)/synth/tfa.v
+RESET_LOG     := build/resets/$(notdir $(basename $(RESET_NETLIST))).log
+reset-domains: $(RESET_NETLIST)
+	mkdir -p build/resets
+	TFA_NETLIST=$(RESET_NETLIST) $(call LAYOUT,tests/resets/reset_domains.tcl,$(RESET_LOG)) \
+	    || { sed -n '/^DOMAIN/,$$p' $(RESET_LOG); exit 1; }
+	sed -n '/^DOMAIN/,$$p' $(RESET_LOG)
+
+# The reset check must pass on a small netlist of two domains, and fail on a
+# copy whose link register is also reset from the core domain
+RESET_PAIR := TFA_SDC=tests/resets/reset_pair.sdc RESET_TOP=reset_pair \
+              RESET_DOMAINS="clk_core rst_core_n clk_link rst_link_n"
+reset-domains-fault:
+	mkdir -p build/resets
+	$(RESET_PAIR) TFA_NETLIST=tests/resets/good_pair.v \
+	    $(call LAYOUT,tests/resets/reset_domains.tcl,build/resets/good_pair.log) \
+	    || { sed -n '/^DOMAIN/,$$p' build/resets/good_pair.log; echo "the reset check failed a good netlist"; exit 1; }
+	if $(RESET_PAIR) TFA_NETLIST=tests/resets/cross_reset.v \
+	    $(call LAYOUT,tests/resets/reset_domains.tcl,build/resets/cross_reset.log); then \
+	    echo "the reset check missed a link register reset from the core domain"; exit 1; fi
+	sed -n '/^DOMAIN/,$$p' build/resets/cross_reset.log
+	grep -Eq '^VIOLATION +u_link_flop/RESET_B +u_core_reset\.u_stage2/CLK +clk_core$$' build/resets/cross_reset.log
+	test "$$(grep -c '^VIOLATION' build/resets/cross_reset.log)" -eq 1
+	tail -n 1 build/resets/cross_reset.log | grep -qx 'FAIL reset domains'
+
 # ------------------------------------------------------------------ signoff --
 function:
 	signoff run signoff/tfa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
