@@ -28,6 +28,16 @@ IHP_SRAM_MODELS  = -DFUNCTIONAL \
 SIMULATE         = poppy sim -nospecify $(IHP_CELL_MODELS) $(IHP_SRAM_MODELS) -f $(1) --top $(2) --seed 1 $(4) $(3)
 SIM_VERSION      = poppy --version 2>&1 | head -1
 
+# Netlists beside the bench, with the kit's cell and SRAM models
+SKY130_CELL_MODELS = -DFUNCTIONAL -DUNIT_DELAY= \
+                     -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                     -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SKY130_SRAM_MODELS = -v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+                     -v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+# $(call SIMULATE_NETLIST,MODELS,NETLIST,FILELIST,TOPS,PLUSARGS)
+SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
+                   $(1) $(2) -f $(3) $(foreach top,$(4),--top $(top)) --seed 1 $(5)
+
 # -------------------------------------------------------------- equivalence --
 # $(call EQUIVALENCE,JOB,LOG)
 EQUIVALENCE      = eqcheck --config $(1) > $(2) 2>&1
