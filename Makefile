@@ -25,7 +25,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         cts route finish eco views power-sources check-final \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         xcheck xcheck-fault equiv early function sky130 ci lanes \
-        signoff clean FORCE
+        stream-compare stream-compare-fault signoff clean FORCE
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -213,6 +213,44 @@ check-final: $(BUILD)/final/6_final.odb
 	CHECK_DEF=$(BUILD)/final/6_final.def openroad -no_splash -exit flow/check_floorplan.tcl \
 	    > $(BUILD)/final/check.log 2>&1 || { cat $(BUILD)/final/check.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(BUILD)/final/check.log
+
+# The workload's link words of the sky130 netlist must equal those of the
+# routed IHP netlist. Both runs go to the end, and the compare judges them.
+STREAM       := build/stream
+STREAM_TOPS  := tfa_tb tfa_stream_dump
+STREAM_RUN   := +test=workload +period_ns=10
+
+# $(call stream_run,NAME,MODELS,NETLIST,FOLDER)
+# The sky130 SRAM models print every access, which the log leaves out.
+define stream_run
+	rm -f $(4)/$(1).words $(4)/$(1).log
+	status=0; \
+	$(call SIMULATE_NETLIST,$(2),$(3),tests/stream/stream.f,$(STREAM_TOPS),$(STREAM_RUN) +stream_file=$(4)/$(1).words) 2>&1 \
+	    | { grep -v -E '^ *[0-9]+ (Reading|Writing) ' || true; } > $(4)/$(1).log || status=$$?; \
+	echo "simulation exit $$status" >> $(4)/$(1).log
+endef
+
+stream-compare: $(BUILD)/final/6_final.odb build/tfa_sky130/synth/tfa.v
+	mkdir -p $(STREAM)
+	$(call stream_run,ihp,$(IHP_CELL_MODELS) $(IHP_SRAM_MODELS),$(BUILD)/final/6_final.v,$(STREAM))
+	$(call stream_run,sky130,$(SKY130_CELL_MODELS) $(SKY130_SRAM_MODELS),build/tfa_sky130/synth/tfa.v,$(STREAM))
+	$(PYTHON) tests/stream/compare_streams.py $(STREAM)/ihp $(STREAM)/sky130
+
+# The compare must fail on a copy of the IHP words with one data bit inverted,
+# and name that word as the first difference
+STREAM_FAULT_WORD := 3000
+stream-compare-fault: $(BUILD)/final/6_final.odb
+	mkdir -p build/faults
+	$(call stream_run,ihp,$(IHP_CELL_MODELS) $(IHP_SRAM_MODELS),$(BUILD)/final/6_final.v,build/faults)
+	$(PYTHON) tests/stream/flip_bit.py build/faults/ihp.words build/faults/flipped.words \
+	    $(STREAM_FAULT_WORD) 17
+	cp build/faults/ihp.log build/faults/flipped.log
+	if $(PYTHON) tests/stream/compare_streams.py build/faults/ihp build/faults/flipped \
+	    > build/faults/stream.log; then \
+	    cat build/faults/stream.log; echo "the stream compare missed an inverted bit"; exit 1; fi
+	cat build/faults/stream.log
+	grep -q 'the first is word $(STREAM_FAULT_WORD) ' build/faults/stream.log \
+	    || { echo "the stream compare did not name word $(STREAM_FAULT_WORD)"; exit 1; }
 
 # ------------------------------------------------------------------ signoff --
 function:
