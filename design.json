@@ -50,7 +50,8 @@
       "+test=beats",
       "+test=packer",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=close_among_beats"
     ]
   },
   "spec": "doc/specification.rst",

@@ -908,23 +908,73 @@ stream that the model's search finds, with no pixel's count above
 The self-checking testbench drives the three clocks, the resets, the readout
 ports, the ring, the trigger and ``link_ready``. It checks every link word
 against the reference model and decodes every view back to counts, which it
-compares with its own tally of the accepted beats. Its runs are given in the
-following table.
+compares with its own tally of the accepted beats. The tally adds every beat
+and saturates at 65,535, as the banks do. Where a trigger falls among beats,
+the tally moves to the next view at the first core edge after the trigger at
+which all four ``roN_ready`` are 0, so each beat is counted in the view that
+section 3.2 gives it without an assumption on the synchronizer latency. Its
+runs are given in the following table.
 
-==============  ===============================================================================
-Run             Content
-==============  ===============================================================================
-``workload``    Sustained workload of section 11, four views including the worst case
-``core_reset``  Core reset alone in mid-traffic, a beat offered in the first cycle after it
-``link_reset``  Link reset alone in mid-stream, twice, the next view checked exactly
-``ring_reset``  Ring reset alone during a register write, a ring read right after it
-``trigger``     Trigger high at reset release, triggers close together, late close, lost trigger
-``link_ready``  ``link_ready`` toggling every cycle and in bursts at row ends
-``ring``        Reads and writes of every register and of unmapped addresses
-``beats``       Missing and late sub-frame-0 beats, saturation, reserved bits, an empty view
-``packer``      Escape boundaries at *k* = 0, long codes followed by escapes, mixed views
-``random``      Random traffic on all ports, two seeds
-==============  ===============================================================================
+=====================  ========================================================================
+Run                    Content
+=====================  ========================================================================
+``workload``           Sustained workload of section 11, four views including the worst case
+``core_reset``         Core reset alone in mid-stream with ``link_valid`` high, a beat offered
+                       in the first cycle after it, and a core reset during a configuration
+                       transfer
+``link_reset``         Link reset alone in mid-stream, with the FIFO full and ``link_ready``
+                       low, and held through two drains, the next view checked exactly
+``ring_reset``         Ring reset alone during a configuration transfer and inside a write
+                       packet, a ring read right after it
+``trigger``            Trigger high at reset release, triggers close together, late close,
+                       lost trigger
+``link_ready``         ``link_ready`` toggling every cycle and in bursts at row ends
+``ring``               Reads and writes of every register and of unmapped addresses
+``beats``              Missing and late sub-frame-0 beats, saturation, reserved bits, an empty
+                       view
+``packer``             Escape boundaries at *k* = 0, long codes followed by escapes, mixed views
+``random``             Random traffic on all ports, two seeds, and one close among the beats at
+                       a seeded cycle and phase
+``close_among_beats``  Closes among beats, as given below
+=====================  ========================================================================
+
+The ``close_among_beats`` run covers the closes that section 3.2 divides
+between views. The first falls in sub-frame 3 of the lockstep workload, and
+the rest of that sub-frame meets the sub-frame-0 beats of the next view. The
+second is timed so that a sub-frame-0 beat of pixel 0 (100 counts in each
+bin, after 100 in each of sub-frames 0 to 3) is accepted at the last edge at
+which ready is 1, and the view must hold 500. That edge is the one before the
+edge, counted from the trigger, at which ready was first seen 0 at the
+previous close, because RTL simulation repeats the synchronizer latency
+exactly. A sub-frame-3 beat (30) then waits through the close and is accepted at the first edge at which ready
+is 1 again, followed by the next view's four sub-frames (7, 11, 12 and 13),
+and that view must hold 73. Four more closes fall among sustained beats on all
+four ports, at different cycles and at 0.05, 0.37, 0.62 and 0.93 of the core
+period. Every close checks that beats were accepted at the edges on both
+sides of it.
+
+Every run also checks that no register output of a running domain changes
+except at a rising edge of its own clock, while its own reset port is high.
+The signals watched are given in the following table. A change in the same
+time step as the own reset falling is allowed. The internal signals are
+watched by a monitor bound into the RTL top, which is compiled only with the
+RTL, because the bench must also run on netlists.
+
+====================================================  ============  ==============
+Signals                                               Clock         Own reset
+====================================================  ============  ==============
+``link_valid``, ``link_data``, ``link_first``,        ``clk_link``  ``rst_link_n``
+``link_last``
+``ro0_ready`` to ``ro3_ready``                        ``clk_core``  ``rst_core_n``
+``ring_out_data``, ``ring_out_frame``                 ``clk_ring``  ``rst_ring_n``
+``fifo_ready``, ``fifo_discard``, ``cfg_module_id``,  ``clk_core``  ``rst_core_n``
+``cfg_k_init`` (internal)
+====================================================  ============  ==============
+
+The reset runs assert each reset alone between edges of the clocks that they
+watch. After a core reset the link outputs may hold for up to four
+``clk_link`` edges, the time for the reset to reach the link side through a
+synchronizer.
 
 The packer case uses 29-bit codes followed by escapes. A 29-bit code
 (*k* = 13, quotient 15) is the longest short of an escape, because a mapped

@@ -140,6 +140,40 @@ module tfa_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Domain monitors
+  // ---------------------------------------------------------------------------
+  // A register changes in the time step of its own clock edge. A change at
+  // any other time, while the own reset port is high, comes from another
+  // domain's reset or clock. The own reset falling changes them at once,
+  // and is skipped because the port is already low then.
+  realtime core_edge_ns = 0.0;
+  realtime link_edge_ns = 0.0;
+  realtime ring_edge_ns = 0.0;
+
+  always @(posedge clk_core) core_edge_ns = $realtime;
+  always @(posedge clk_link) link_edge_ns = $realtime;
+  always @(posedge clk_ring) ring_edge_ns = $realtime;
+
+  function automatic void off_edge(string signals, string clock_name, realtime edge_ns);
+    fail($sformatf("%s changed %0.3f ns after the last %s edge with its own reset released",
+                   signals, $realtime - edge_ns, clock_name));
+  endfunction
+
+  always @(ro_ready)
+    if ($realtime > 0 && rst_core_n === 1'b1 && $realtime != core_edge_ns)
+      off_edge($sformatf("ro_ready (now %b)", ro_ready), "clk_core", core_edge_ns);
+
+  always @(link_valid or link_first or link_last or link_data)
+    if ($realtime > 0 && rst_link_n === 1'b1 && $realtime != link_edge_ns)
+      off_edge($sformatf("link_valid, link_first, link_last or link_data (now %b%b%b %h)",
+                         link_valid, link_first, link_last, link_data), "clk_link", link_edge_ns);
+
+  always @(ring_out_data or ring_out_frame)
+    if ($realtime > 0 && rst_ring_n === 1'b1 && $realtime != ring_edge_ns)
+      off_edge($sformatf("ring_out_data or ring_out_frame (now %h %b)", ring_out_data,
+                         ring_out_frame), "clk_ring", ring_edge_ns);
+
+  // ---------------------------------------------------------------------------
   // Bench state
   // ---------------------------------------------------------------------------
   // A beat with the idle cycles before it, and the cycles it stays offered
@@ -168,6 +202,34 @@ module tfa_tb;
   localparam int READY_FALL_EDGE = 4;
   longint  live_close_cycle   = -1;
   int      live_next_slot     = 0;
+
+  // Close seen at the ports. The tally moves to the next view at the first
+  // edge after the trigger at which every ready is 0. No ready can react
+  // before the trigger has passed both synchronizer flops, so all four low
+  // before the third edge is back-pressure and is passed over.
+  localparam int READY_FALL_FIRST = 3;
+  localparam int READY_FALL_LIMIT = 8;
+  bit      close_watch        = 0;
+  bit      reopen_watch       = 0;
+  longint  close_trigger_cycle = 0;
+  longint  close_fall_cycle   = -1;
+  longint  reopen_cycle       = -1;
+  int      close_next_slot    = 0;
+  int      ready_fall_edge    = 0;
+  longint  latest_accept_cycle = -1;
+  longint  close_gap          = 0;
+  bit      close_waiting      = 0;
+  bit      reopen_taken       = 0;
+
+  // Beats put on one port from the last edge at which ready is 1
+  int          edge_port      = -1;
+  logic [63:0] edge_beats[$];
+
+  // Acceptance cycles of traced beats, and a count that a view must decode to
+  bit      trace_accepts      = 0;
+  longint  accepted_at [logic [63:0]];
+  int      probe_pixel        = 0;
+  int      probe_count        = 0;
 
   // Longest wait from offer to acceptance on one watched port
   int      watch_port         = -1;
@@ -210,10 +272,9 @@ module tfa_tb;
   // ---------------------------------------------------------------------------
   // Accepted beats into the tallies of the open view
   // ---------------------------------------------------------------------------
+  // every beat adds, whatever its sub-frame field
   function automatic logic [15:0] add_count(logic [15:0] stored, logic [63:0] beat, int bin);
-    int sum = int'(beat[12 * bin +: 12]);
-    if (beat[60:59] != 2'd0)
-      sum += int'(stored);
+    int sum = int'(stored) + int'(beat[12 * bin +: 12]);
     return (sum > 65535) ? 16'hFFFF : 16'(sum);
   endfunction
 
@@ -233,7 +294,8 @@ module tfa_tb;
     beats_accepted++;
     if (view_first_accept < 0)
       view_first_accept = cycle;
-    view_last_accept = cycle;
+    view_last_accept    = cycle;
+    latest_accept_cycle = cycle;
   endfunction
 
   // Beats of one cycle in the other order, for beats of one pixel that meet
@@ -274,6 +336,25 @@ module tfa_tb;
       ready_hold_until = cycle + longint'(CLEAR_CYCLES);
     end
 
+    if (close_watch && ro_ready == 4'b0000 &&
+        cycle - close_trigger_cycle + 1 >= longint'(READY_FALL_FIRST)) begin
+      ready_fall_edge  = int'(cycle - close_trigger_cycle) + 1;
+      close_fall_cycle = cycle;
+      close_gap        = cycle - latest_accept_cycle;
+      close_waiting    = !ports_idle();
+      open_slot        = close_next_slot;
+      close_watch      = 0;
+      reopen_watch     = 1;
+    end else if (close_watch && cycle - close_trigger_cycle + 1 >= longint'(READY_FALL_LIMIT)) begin
+      fail($sformatf("ro_ready %b still at edge %0d after the trigger rose", ro_ready,
+                     READY_FALL_LIMIT));
+      open_slot   = close_next_slot;
+      close_watch = 0;
+    end else if (reopen_watch && ro_ready != 4'b0000) begin
+      reopen_cycle = cycle;
+      reopen_watch = 0;
+    end
+
     if (live_close_cycle >= 0 && cycle == live_close_cycle + longint'(READY_FALL_EDGE - 1)) begin
       if (ro_ready != 4'b0000)
         fail($sformatf("ro_ready %b at edge %0d after the trigger rose", ro_ready,
@@ -285,10 +366,14 @@ module tfa_tb;
     accepted = ro_valid & ro_ready;
     if (accepted != 4'b0000)
       accept_reversed(accepted, ro_data);
+    if (accepted != 4'b0000 && cycle == reopen_cycle)
+      reopen_taken = 1;
     for (int port = 0; port < 4; port++) begin
       presenting = ro_valid[port];
       if (accepted[port] === 1'b1) begin
         accept_beat(port, ro_data[port]);
+        if (trace_accepts)
+          accepted_at[ro_data[port]] = cycle;
         if (port == watch_port && cycle - offer_start[port] > watch_longest)
           watch_longest = cycle - offer_start[port];
         if (port_queue[port].size() > 0)
@@ -440,20 +525,18 @@ module tfa_tb;
     end
   endfunction
 
-  function automatic logic [63:0] random_beat(int bank, int column_base, int column_span,
-                                              bit overwrite_allowed);
+  function automatic logic [63:0] random_beat(int bank, int column_base, int column_span);
     int row    = $urandom_range(0, ROWS - 1);
     int column = column_base + 4 * $urandom_range(0, column_span - 1) + bank;
-    int frame  = (overwrite_allowed && $urandom_range(0, 7) == 0) ? 0 : $urandom_range(1, 3);
-    return {3'b000, 2'(frame), 11'(row * COLUMNS + column), 12'($urandom), 12'($urandom),
-            12'($urandom), 12'($urandom)};
+    return {3'b000, 2'($urandom_range(0, 3)), 11'(row * COLUMNS + column), 12'($urandom),
+            12'($urandom), 12'($urandom), 12'($urandom)};
   endfunction
 
   // Every port offers a beat every cycle, each to its own bank
   function automatic void feed_busy(int beats_per_port);
     for (int i = 0; i < beats_per_port; i++)
       for (int port = 0; port < 4; port++)
-        offer(port, random_beat(port, 0, COLUMNS / 4, 1), 0);
+        offer(port, random_beat(port, 0, COLUMNS / 4), 0);
   endfunction
 
   // Three ports flood one bank with pixels of their own columns, and the
@@ -462,16 +545,30 @@ module tfa_tb;
     for (int i = 0; i < beats_per_port; i++)
       for (int port = 0; port < 4; port++)
         if (port == watch_port)
-          offer(port, random_beat(idle_bank, 0, COLUMNS / 4, 1), 0);
+          offer(port, random_beat(idle_bank, 0, COLUMNS / 4), 0);
         else
-          offer(port, random_beat(busy_bank, 16 * port, 4, 1), 0);
+          offer(port, random_beat(busy_bank, 16 * port, 4), 0);
   endfunction
 
   // Two ports share bank 3 and two share bank 2, each port on its own columns
   function automatic void feed_shared_banks(int beats_per_port);
     for (int i = 0; i < beats_per_port; i++)
       for (int port = 0; port < 4; port++)
-        offer(port, random_beat(3 - port / 2, 32 * (port % 2), 8, 1), 0);
+        offer(port, random_beat(3 - port / 2, 32 * (port % 2), 8), 0);
+  endfunction
+
+  // Ports 0 to 2 offer a beat every cycle and port 3 every second cycle, each
+  // to its own bank and to 64 pixels of rows 8 to 11, so that both sides of
+  // a close share pixels while no bank is contended
+  function automatic void feed_sustained(int beats_per_port);
+    logic [63:0] beat;
+    for (int i = 0; i < beats_per_port; i++)
+      for (int port = 0; port < 4; port++) begin
+        beat = {3'b000, 2'($urandom_range(0, 3)),
+                11'((8 + $urandom_range(0, 3)) * COLUMNS + 4 * $urandom_range(0, 15) + port),
+                12'($urandom), 12'($urandom), 12'($urandom), 12'($urandom)};
+        offer(port, beat, (port == 3) ? 1 : 0);
+      end
   endfunction
 
   function automatic bit ports_idle();
@@ -540,6 +637,9 @@ module tfa_tb;
     view.case_view = case_view;
     view.droppable = 0;
     view.slot      = open_slot;
+    view.probe_pixel = probe_pixel;
+    view.probe_count = probe_count;
+    probe_count      = 0;
     if (expected_views.size() >= SLOTS - 2)
       fail("too many views outstanding on the link");
     expected_views.push_back(view);
@@ -574,6 +674,7 @@ module tfa_tb;
     view.case_view = -1;
     view.droppable = 0;
     view.slot      = open_slot;
+    view.probe_count = 0;
     expected_views.push_back(view);
     next_view_number = (next_view_number + 1) % 65536;
     first_view       = 0;
@@ -583,6 +684,70 @@ module tfa_tb;
     pulse_trigger(6, 1);
     while (live_close_cycle >= 0)
       @(posedge clk_core);
+  endtask
+
+  // A trigger at a phase of the core period, with beats still offered. The
+  // first edge beat is offered from the last edge at which ready is 1. That
+  // edge comes one before the fall edge measured at the previous close,
+  // because RTL simulation has no metastability and repeats the latency.
+  // The trigger's cycle numbers the first edge after it, hence the 2.
+  task automatic op_close_observed(int phase_permille);
+    view_expect_t view;
+    longint       edge_cycle;
+    op_wait_views_done();
+    view.number      = next_view_number;
+    view.flags       = first_view ? FLAG_FIRST : 0;
+    view.module_id   = cfg_module_id;
+    view.k_init      = (cfg_k_init > 16) ? 16 : cfg_k_init;
+    view.case_view   = -1;
+    view.droppable   = 0;
+    view.slot        = open_slot;
+    view.probe_pixel = probe_pixel;
+    view.probe_count = probe_count;
+    probe_count      = 0;
+    expected_views.push_back(view);
+    next_view_number  = (next_view_number + 1) % 65536;
+    first_view        = 0;
+    views_closed++;
+    view_first_accept = -1;
+    view_last_accept  = -1;
+    close_next_slot   = (open_slot + 1) % SLOTS;
+    clear_slot(close_next_slot);
+
+    @(posedge clk_core);
+    #(core_period * real'(phase_permille) / 1000.0);
+    angle_trigger       = 1'b1;
+    close_trigger_cycle = cycle;
+    close_fall_cycle    = -1;
+    reopen_cycle        = -1;
+    close_gap           = 0;
+    close_waiting       = 0;
+    reopen_taken        = 0;
+    close_watch         = 1;
+    if (edge_beats.size() > 0) begin
+      edge_cycle = close_trigger_cycle + longint'(ready_fall_edge) - 2;
+      if (ready_fall_edge < 3)
+        fail($sformatf("no usable ready fall edge (%0d) measured before an edge-timed close",
+                       ready_fall_edge));
+      else if (port_queue[edge_port].size() > 0 || ro_valid[edge_port])
+        fail($sformatf("port %0d is busy where edge beats must start", edge_port));
+      next_offer[edge_port] = edge_cycle;
+      foreach (edge_beats[i])
+        offer(edge_port, edge_beats[i], 0);
+      edge_beats = {};
+    end
+
+    repeat (6) @(posedge clk_core);
+    #(core_period * 0.61);
+    angle_trigger = 1'b0;
+    while (close_watch || reopen_watch) begin
+      @(posedge clk_core);
+      if (cycle - close_trigger_cycle > 200000) begin
+        fail("ready did not rise again within 200000 cycles of a close");
+        conclude();
+      end
+    end
+    repeat (4) @(posedge clk_core);
   endtask
 
   // A trigger while a close is pending, counted as lost
@@ -685,8 +850,8 @@ module tfa_tb;
   endtask
 
   // Core reset alone: open and streaming views are lost, numbering restarts
-  task automatic core_reset_begin();
-    #(core_period * 0.43);
+  task automatic core_reset_begin(real delay_ns = -1.0);
+    #((delay_ns < 0.0) ? core_period * 0.43 : delay_ns);
     rst_core_n = 1'b0;
     for (int port = 0; port < 4; port++)
       port_queue[port] = {};
@@ -710,8 +875,11 @@ module tfa_tb;
     rst_core_n = 1'b1;
   endtask
 
+  // Asserted between clk_core edges, where the domain monitors see a core
+  // register that it clears
   task automatic link_reset(int cycles);
-    #(LINK_PERIOD * 0.53);
+    @(posedge clk_core);
+    #(core_period * 0.47);
     rst_link_n = 1'b0;
     mark_droppable();
     repeat (cycles) @(posedge clk_link);
@@ -720,7 +888,8 @@ module tfa_tb;
   endtask
 
   task automatic link_reset_begin();
-    #(LINK_PERIOD * 0.53);
+    @(posedge clk_core);
+    #(core_period * 0.47);
     rst_link_n = 1'b0;
     mark_droppable();
   endtask
@@ -798,6 +967,7 @@ module tfa_tb;
   localparam int OP_RING_IDLE    = 11;
   localparam int OP_CLOSE_LIVE   = 12;
   localparam int OP_COUNTERS     = 13;
+  localparam int OP_CLOSE_SEEN   = 14;
 
   int         op_code    = 0;
   int         op_args [3];
@@ -832,6 +1002,7 @@ module tfa_tb;
       OP_RING_IDLE:   ring.idle(op_args[0]);
       OP_CLOSE_LIVE:  op_close_live();
       OP_COUNTERS:    op_expect_counters(op_args[0], op_args[1], op_args[2]);
+      OP_CLOSE_SEEN:  op_close_observed(op_args[0]);
       default:        fail($sformatf("bench operation %0d unknown", op_code));
     endcase
     op_busy = 0;
@@ -851,6 +1022,10 @@ module tfa_tb;
 
   task automatic close_live();
     perform(OP_CLOSE_LIVE);
+  endtask
+
+  task automatic close_observed(int phase_permille);
+    perform(OP_CLOSE_SEEN, phase_permille);
   endtask
 
   task automatic expect_counters(int views, int late, int lost);
@@ -935,7 +1110,13 @@ module tfa_tb;
     while (link.frames_started < 1 ||
            beats_accepted < case_beat_count[0] + case_beat_count[1] / 2)
       @(posedge clk_core);
-    core_reset_begin();
+
+    // asserted half a link cycle after an edge that left link_valid high
+    do begin
+      @(posedge clk_link);
+      #(LINK_PERIOD * 0.5);
+    end while (link_valid !== 1'b1);
+    core_reset_begin(0.0);
     ring_write(7'h01, 8'h5C);
     cfg_module_id = 'h5C;
 
@@ -951,6 +1132,19 @@ module tfa_tb;
     wait_views_done();
     check_status();
     ring_expect(7'h01, 8'h5C, "MODULE_ID");
+
+    // Core reset while a ring write crosses to the core, half a ring cycle
+    // after the write's last byte is answered. The release reloads the copy.
+    ring_write(7'h01, 8'hA7);
+    cfg_module_id = 'hA7;
+    core_reset_begin(RING_PERIOD * 0.5);
+    core_reset_end();
+    wait_core_open();
+    feed_view(0, FEED_SPREAD);
+    close_view(0);
+    wait_views_done();
+    check_status();
+    ring_expect(7'h01, 8'hA7, "MODULE_ID");
   endtask
 
   // Link reset in mid-stream, link_ready high from the release on
@@ -1329,6 +1523,92 @@ module tfa_tb;
     close_view(-1);
   endtask
 
+  // Closes that fall among beats. The reserved bits tag the edge-timed beats,
+  // which the design ignores, so that their acceptance can be looked up.
+  function automatic logic [63:0] directed_beat(int pixel, int frame, int count, int tag = 0);
+    return {3'(tag), 2'(frame), 11'(pixel), 12'(count), 12'(count), 12'(count), 12'(count)};
+  endfunction
+
+  // Beats on both sides of the close: at the edges next to it, or for random
+  // traffic within a few cycles before it and still waiting after it
+  function automatic void check_straddle(string name, bit exact = 1);
+    note($sformatf("%s: ready fell at edge %0d after the trigger, rose %0d cycles later", name,
+                   ready_fall_edge, reopen_cycle - close_fall_cycle));
+    if (exact && close_gap != 1)
+      fail($sformatf("%s: no beat was accepted at the last edge with ready 1", name));
+    if (exact && !reopen_taken)
+      fail($sformatf("%s: no beat was accepted at the first edge with ready 1 again", name));
+    if (!exact && (close_gap > 8 || !close_waiting))
+      fail($sformatf("%s: the close did not fall among beats (last beat %0d cycles before)",
+                     name, close_gap));
+  endfunction
+
+  task automatic run_close_among_beats();
+    logic [63:0] edge_beat;
+    logic [63:0] reopen_beat;
+    longint      start;
+    int          phases [4]  = '{50, 370, 620, 930};
+    int          offsets [4] = '{120, 157, 190, 231};
+
+    trace_accepts = 1;
+
+    // Lockstep workload with the trigger in sub-frame 3. The rest of that
+    // sub-frame goes into the next view, where the sub-frame-0 beats of the
+    // same pixels meet it. This close also measures the ready fall edge.
+    start = cycle;
+    feed_view(0, FEED_LOCKSTEP);
+    while (cycle < start + 3600)
+      @(posedge clk_core);
+    close_observed(370);
+    check_straddle("lockstep close");
+    feed_view(1, FEED_LOCKSTEP);
+    wait_ports_idle();
+    close_view(-1);
+
+    // Pixel 0 holds 100 in each sub-frame, and its next sub-frame-0 beat is
+    // accepted at the last edge with ready 1, so the view holds 500
+    for (int frame = 0; frame < 4; frame++)
+      offer(0, directed_beat(0, frame, 100), 1);
+    wait_ports_idle();
+    wait_views_done();
+    edge_beat   = directed_beat(0, 0, 100, 5);
+    reopen_beat = directed_beat(0, 3, 30, 6);
+    edge_port   = 0;
+    edge_beats  = '{edge_beat, reopen_beat};
+    probe_pixel = 0;
+    probe_count = 500;
+    close_observed(370);
+    wait_ports_idle();
+    if (!accepted_at.exists(edge_beat) || accepted_at[edge_beat] != close_fall_cycle - 1)
+      fail($sformatf("the sub-frame-0 beat of pixel 0 was not accepted at the last edge with ready 1 (cycle %0d)",
+                     close_fall_cycle - 1));
+    if (!accepted_at.exists(reopen_beat) || accepted_at[reopen_beat] != reopen_cycle)
+      fail($sformatf("the sub-frame-3 beat of pixel 0 was not accepted as ready rose (cycle %0d)",
+                     reopen_cycle));
+
+    // the next view's own sub-frames add to the sub-frame-3 beat: 30 + 7 + 11 + 12 + 13
+    offer(0, directed_beat(0, 0, 7), 2);
+    offer(0, directed_beat(0, 1, 11), 2);
+    offer(0, directed_beat(0, 2, 12), 2);
+    offer(0, directed_beat(0, 3, 13), 2);
+    probe_pixel = 0;
+    probe_count = 73;
+
+    // sustained traffic on all ports, triggers at several cycles and phases
+    for (int close = 0; close < 4; close++) begin
+      wait_ports_idle();
+      wait_views_done();
+      feed_sustained(300);
+      wait_cycles(offsets[close]);
+      close_observed(phases[close]);
+      check_straddle($sformatf("sustained close %0d", close));
+    end
+    wait_ports_idle();
+    close_view(-1);
+    wait_views_done();
+    check_status();
+  endtask
+
   // Packer case: long codes next to escaped pixels
   task automatic run_packer();
     for (int view = 0; view < case_views; view++) begin
@@ -1351,6 +1631,16 @@ module tfa_tb;
       close_view(view);
     end
     wait_views_done();
+
+    // one close among the beats at a seeded cycle and phase
+    feed_view(0, FEED_RANDOM);
+    wait_cycles($urandom_range(20, 150));
+    close_observed($urandom_range(50, 950));
+    check_straddle("random close", 0);
+    feed_view(1 % case_views, FEED_RANDOM);
+    wait_ports_idle();
+    close_view(-1);
+    wait_views_done();
     check_status();
   endtask
 
@@ -1368,7 +1658,8 @@ module tfa_tb;
     run_name = test_name;
 
     case (test_name)
-      "workload", "link_ready": case_name = "workload";
+      "workload", "link_ready", "close_among_beats":
+                                case_name = "workload";
       "beats":                  case_name = "beats";
       "packer":                 case_name = "packer";
       "core_reset", "link_reset", "ring_reset", "trigger", "ring", "random":
@@ -1378,7 +1669,8 @@ module tfa_tb;
         conclude();
       end
     endcase
-    watchdog_ns = (test_name == "workload" || test_name == "link_ready") ? 800000.0 : 600000.0;
+    watchdog_ns = (test_name == "workload" || test_name == "link_ready" ||
+                   test_name == "close_among_beats") ? 800000.0 : 600000.0;
 
     start_run(case_name, test_name == "trigger");
     case (test_name)
@@ -1392,6 +1684,7 @@ module tfa_tb;
       "beats":      run_beats();
       "packer":     run_packer();
       "random":     run_random();
+      "close_among_beats": run_close_among_beats();
       default: ;
     endcase
     finish_run();

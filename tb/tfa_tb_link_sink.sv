@@ -44,6 +44,11 @@ module tfa_tb_link_sink (
   int          words_seen      = 0;
   real         header_ns       = 0.0;
 
+  // A core reset reaches the link side through a synchronizer, so the link
+  // outputs may hold for this many link edges after rst_core_n falls.
+  localparam int CORE_FLUSH_EDGES = 4;
+  int          core_reset_edges = 0;
+
   initial
     link_ready = 1'b1;
 
@@ -78,8 +83,10 @@ module tfa_tb_link_sink (
       fail($sformatf("link control unknown: valid %b first %b last %b", link_valid, link_first,
                      link_last));
 
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
     if (!rst_link_n || !rst_core_n) begin
-      if (checks_enabled && {link_valid, link_first, link_last} != 3'b000)
+      if (checks_enabled && {link_valid, link_first, link_last} != 3'b000 &&
+          (!rst_link_n || core_reset_edges > CORE_FLUSH_EDGES))
         fail($sformatf("valid %b first %b last %b during the %s reset", link_valid, link_first,
                        link_last, rst_link_n ? "core" : "link"));
       if (frame_open)

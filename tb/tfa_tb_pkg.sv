@@ -42,6 +42,8 @@ package tfa_tb_pkg;
     int case_view;
     int droppable;
     int slot;
+    int probe_pixel;
+    int probe_count;
   } view_expect_t;
 
   // ---------------------------------------------------------------------------
@@ -416,6 +418,14 @@ package tfa_tb_pkg;
       fail($sformatf("view %0d does not decode: %s", view.number, problem));
     else
       compare_counts(view);
+
+    // count that a directed case fixes independently of the tally
+    if (problem == "" && view.probe_count > 0)
+      for (int bin = 0; bin < 4; bin++)
+        if (decoded[4 * view.probe_pixel + bin] !== 16'(view.probe_count))
+          fail($sformatf("view %0d pixel %0d bin %0d: decoded %0d, the directed case gives %0d",
+                         view.number, view.probe_pixel, bin, decoded[4 * view.probe_pixel + bin],
+                         view.probe_count));
 
     if (measure_stream && trailer_ns - header_ns >
         STREAM_SLACK * ((coder_view_ns > (words + 1) * LINK_WORD_NS) ? coder_view_ns :
