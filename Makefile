@@ -21,7 +21,7 @@ RTL_IHP      := $(shell grep -v -e '^\s*//' -e '^\s*\#' -e '^\s*$$' rtl/ihp.f)
 RTL_SKY130   := $(shell grep -v -e '^\s*//' -e '^\s*\#' -e '^\s*$$' rtl/sky130.f)
 SDC          := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all model cases bench lanes synth synth-sky130 floorplan pdn place \
+.PHONY: all model cases bench bench-all lanes synth synth-sky130 floorplan pdn place \
         cts route finish eco views power-sources check-final \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         scan-shift-final scan-shift-final-fault \
@@ -45,12 +45,30 @@ cases:
 	$(PYTHON) model/make_cases.py tests/cases
 
 # ------------------------------------------------------------------- bench --
+# The monitor bound into the RTL top joins the simulator's runs only; the
+# sign-off bench also runs on netlists.
 TEST         ?= workload
+BENCH_FILES  := tb/tfa_tb_pkg.sv tb/tfa_tb_ring_master.sv tb/tfa_tb_link_sink.sv tb/tfa_tb.sv \
+                tb/tfa_tb_reset_domains.sv
 bench:
 	mkdir -p build/sim
-	{ cat rtl/common.f rtl/ihp.f; echo tb/tfa_tb_pkg.sv tb/tfa_tb_ring_master.sv tb/tfa_tb_link_sink.sv tb/tfa_tb.sv; } \
-	    > build/sim/files.f
+	{ cat rtl/common.f rtl/ihp.f; echo $(BENCH_FILES); } > build/sim/files.f
 	$(call SIMULATE,build/sim/files.f,tfa_tb,+test=$(TEST) +period_ns=10)
+
+# Every run of the bench list in design.json, each in its own log
+bench-all:
+	mkdir -p build/sim
+	{ cat rtl/common.f rtl/ihp.f; echo $(BENCH_FILES); } > build/sim/files.f
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > build/sim/runs.txt
+	test -s build/sim/runs.txt
+	failed=0; while read -r run; do \
+	    name=$$(echo "$$run" | sed -e 's/+test=//' -e 's/ +seed=/_/'); \
+	    if $(call SIMULATE,build/sim/files.f,tfa_tb,$$run +period_ns=10) > build/sim/$$name.log 2>&1 \
+	        && grep -q 'BENCH PASS' build/sim/$$name.log; then echo "PASS $$run"; \
+	    else echo "FAIL $$run: $$(grep -m1 ERROR build/sim/$$name.log)"; failed=$$((failed + 1)); fi; \
+	done < build/sim/runs.txt; \
+	test $$failed -eq 0
 
 # The bench's packer and escape runs with another number of coder lanes, on a
 # copy of the top whose default is changed (the bench never overrides it)
@@ -60,7 +78,7 @@ lanes:
 	    mkdir -p build/lanes/$$lanes; \
 	    sed -E "s/(parameter int LANES = )[0-9]+/\1$$lanes/" rtl/tfa.sv > build/lanes/$$lanes/tfa.sv; \
 	    { grep -v 'rtl/tfa.sv' rtl/common.f; echo build/lanes/$$lanes/tfa.sv; cat rtl/ihp.f; \
-	      echo tb/tfa_tb_pkg.sv tb/tfa_tb_ring_master.sv tb/tfa_tb_link_sink.sv tb/tfa_tb.sv; } \
+	      echo $(BENCH_FILES); } \
 	        > build/lanes/$$lanes/files.f; \
 	    for run in packer beats; do \
 	        $(call SIMULATE,build/lanes/$$lanes/files.f,tfa_tb,+test=$$run +period_ns=10) \
@@ -321,7 +339,7 @@ sky130: build/tfa_sky130/synth/tfa.v
 	signoff run signoff/tfa_sky130.toml --only lock,design,size --out build/signoff/sky130
 
 # Every step runs, and the last line counts them
-CI_STEPS := model function synth place check-floorplan check-floorplan-fault equiv early \
+CI_STEPS := model function bench-all synth place check-floorplan check-floorplan-fault equiv early \
             scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130
 ci:
 	@passed=0; failed=0; \
