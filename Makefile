@@ -331,9 +331,12 @@ early: $(BUILD)/place/3_place.odb
 # Every level from the sources to GDS, the whole sign-off run, the hand-off
 # views and the own checks; run outside CI
 SIGNOFF_CORES ?= 10
+OWN_CHECKS := views check-floorplan check-final scan-shift scan-shift-final scan-shift-final-fault \
+              xcheck reset-domains reset-domains-fault stream-compare stream-compare-fault lanes sky130
 signoff: $(BUILD)/final/6_final.odb
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
 	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) --out build/signoff/tfa
-	$(MAKE) --no-print-directory views check-floorplan check-final scan-shift scan-shift-final scan-shift-final-fault xcheck lanes sky130
 
 sky130: build/tfa_sky130/synth/tfa.v
 	signoff run signoff/tfa_sky130.toml --only lock,design,size --out build/signoff/sky130
