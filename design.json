@@ -1,6 +1,7 @@
 {
   "top": "tfa",
   "files": [
+    "rtl/tfa_flush.sv",
     "rtl/tfa_ingest.sv",
     "rtl/tfa_crossbar.sv",
     "rtl/tfa_bank.sv",

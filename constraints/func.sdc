@@ -147,20 +147,12 @@ set link_stage  [get_cells {u_link_fifo.link_data* u_link_fifo.link_first* u_lin
 set_max_delay 10.000 -ignore_clock_latency -from $fifo_memory -to $link_stage
 set_false_path -hold -from $fifo_memory -to $link_stage
 
-# Either reset clears both pointers, through a reset synchronizer in the
-# other domain
-set write_reset_stages [get_pins u_link_fifo.u_write_reset.u_stage*/RESET_B]
-set read_reset_stages  [get_pins u_link_fifo.u_read_reset.u_stage*/RESET_B]
-set_max_delay 10.000 -ignore_clock_latency -from [get_cells u_link_reset.u_stage2] -to $write_reset_stages
-set_false_path -hold -from [get_cells u_link_reset.u_stage2] -to $write_reset_stages
-set_max_delay 10.000 -ignore_clock_latency -from [get_cells u_core_reset.u_stage2] -to $read_reset_stages
-set_false_path -hold -from [get_cells u_core_reset.u_stage2] -to $read_reset_stages
-
-# Release of the read side, synchronized so that the core side stops
-# discarding only at a view header
-set read_side_sync [get_pins u_link_fifo.u_read_side_sync.u_stage1/D]
-set_max_delay 10.000 -ignore_clock_latency -from [get_cells u_link_fifo.u_read_reset.u_stage2] -to $read_side_sync
-set_false_path -hold -from [get_cells u_link_fifo.u_read_reset.u_stage2] -to $read_side_sync
+# Flush handshake, request and acknowledge of each side into two flops on
+# the other side
+set fifo_flush_flags [get_cells {u_link_fifo.u_*_flush.request* u_link_fifo.u_*_flush.acknowledge*}]
+set fifo_flush_sync  [get_pins u_link_fifo.u_*_flush.u_*_sync.u_stage1/D]
+set_max_delay 10.000 -ignore_clock_latency -from $fifo_flush_flags -to $fifo_flush_sync
+set_false_path -hold -from $fifo_flush_flags -to $fifo_flush_sync
 
 # ===========================================================================
 # Crossings between clk_core and clk_ring: register handshakes
@@ -204,11 +196,9 @@ set status_snapshots [get_cells {u_registers.views_snapshot* u_registers.late_sn
 set_max_delay 10.000 -ignore_clock_latency -from $status_hold -to $status_snapshots
 set_false_path -hold -from $status_hold -to $status_snapshots
 
-# Either reset clears both handshakes, through a reset synchronizer in the
-# other domain
-set core_handshake_stages [get_pins u_registers.u_core_handshake_reset.u_stage*/RESET_B]
-set ring_handshake_stages [get_pins u_registers.u_ring_handshake_reset.u_stage*/RESET_B]
-set_max_delay 10.000 -ignore_clock_latency -from [get_cells u_ring_reset.u_stage2] -to $core_handshake_stages
-set_false_path -hold -from [get_cells u_ring_reset.u_stage2] -to $core_handshake_stages
-set_max_delay 10.000 -ignore_clock_latency -from [get_cells u_core_reset.u_stage2] -to $ring_handshake_stages
-set_false_path -hold -from [get_cells u_core_reset.u_stage2] -to $ring_handshake_stages
+# Flush handshake of both register crossings, request and acknowledge of
+# each side into two flops on the other side
+set register_flush_flags [get_cells {u_registers.u_*_flush.request* u_registers.u_*_flush.acknowledge*}]
+set register_flush_sync  [get_pins u_registers.u_*_flush.u_*_sync.u_stage1/D]
+set_max_delay 10.000 -ignore_clock_latency -from $register_flush_flags -to $register_flush_sync
+set_false_path -hold -from $register_flush_flags -to $register_flush_sync

@@ -92,9 +92,7 @@ set_output_delay {*}$ring_outside -min 0.000  $ring_outputs
 # No chain crosses a domain. The functional crossings carry nothing in
 # shift, since every flop takes its scan input, so they keep their bounds
 # of functional mode (one core period, no hold check) rather than being
-# timed between trees that are not balanced to each other. The reset
-# couplings need none here, because the bypass takes the synchronizers out
-# of their paths.
+# timed between trees that are not balanced to each other.
 
 # Write pointer into the link side, Gray coded, so that under the bound
 # the link side sees at most one step in flight
@@ -115,6 +113,13 @@ set fifo_memory [get_cells u_link_fifo.memory*]
 set link_stage  [get_cells {u_link_fifo.link_data* u_link_fifo.link_first* u_link_fifo.link_last*}]
 set_max_delay 10.000 -ignore_clock_latency -from $fifo_memory -to $link_stage
 set_false_path -hold -from $fifo_memory -to $link_stage
+
+# Flush handshake, request and acknowledge of each side into two flops on
+# the other side
+set fifo_flush_flags [get_cells {u_link_fifo.u_*_flush.request* u_link_fifo.u_*_flush.acknowledge*}]
+set fifo_flush_sync  [get_pins u_link_fifo.u_*_flush.u_*_sync.u_stage1/D]
+set_max_delay 10.000 -ignore_clock_latency -from $fifo_flush_flags -to $fifo_flush_sync
+set_false_path -hold -from $fifo_flush_flags -to $fifo_flush_sync
 
 # ===========================================================================
 # Crossings between clk_core and clk_ring: register handshakes
@@ -156,3 +161,10 @@ set status_hold      [get_cells u_registers.status_hold*]
 set status_snapshots [get_cells {u_registers.views_snapshot* u_registers.late_snapshot* u_registers.lost_snapshot*}]
 set_max_delay 10.000 -ignore_clock_latency -from $status_hold -to $status_snapshots
 set_false_path -hold -from $status_hold -to $status_snapshots
+
+# Flush handshake of both register crossings, request and acknowledge of
+# each side into two flops on the other side
+set register_flush_flags [get_cells {u_registers.u_*_flush.request* u_registers.u_*_flush.acknowledge*}]
+set register_flush_sync  [get_pins u_registers.u_*_flush.u_*_sync.u_stage1/D]
+set_max_delay 10.000 -ignore_clock_latency -from $register_flush_flags -to $register_flush_sync
+set_false_path -hold -from $register_flush_flags -to $register_flush_sync

@@ -214,18 +214,22 @@ two-flop reset synchronizer in its own domain, so the logic behind a port
 starts at the third rising edge of its clock after the reset input rises, or at
 the fourth when the release falls close to an edge. Beats and bytes offered
 earlier are ignored. When ``test_mode`` is 1 the synchronizers are bypassed.
-What the ports do while one reset is asserted alone, and after its release, is
-given in the following table.
+A reset acts asynchronously only on the ports of its own domain. The other
+domains see it through a synchronizer two or three cycles of their own clock
+later, and their ports change only at their own clock edges. What the ports do
+while one reset is asserted alone, and after its release, is given in the
+following table.
 
 +----------------+------------------------------------------------+------------------------------------------------+
 | Reset          | During the reset                               | After the release                              |
 +================+================================================+================================================+
-| ``rst_core_n`` | All ``roN_ready`` are 0. ``link_valid``,       | All ``roN_ready`` stay 0 during the clear of   |
-|                | ``link_first`` and ``link_last`` fall at once, | 1,024 cycles and then rise. The next frame is  |
-|                | and a frame in progress ends without its       | view 0 with ``FIRST`` set. ``VIEWS``, ``LATE`` |
-|                | trailer. The ring port forwards bytes as       | and ``LOST`` read the cleared counters from    |
-|                | usual.                                         | the next snapshot on. The configuration is     |
-|                |                                                | reloaded from the ring registers.              |
+| ``rst_core_n`` | All ``roN_ready`` are 0. The link port sends   | All ``roN_ready`` stay 0 during the clear of   |
+|                | words for two or three more link cycles, then  | 1,024 cycles and then rise. The next frame is  |
+|                | holds the word on it until ``link_ready``      | view 0 with ``FIRST`` set. ``VIEWS``, ``LATE`` |
+|                | takes it. ``link_valid``, ``link_first`` and   | and ``LOST`` read the cleared counters from    |
+|                | ``link_last`` are then 0, and the frame in     | the next snapshot on. The configuration is     |
+|                | progress ends without its trailer. The ring    | reloaded from the ring registers.              |
+|                | port forwards bytes as usual.                  |                                                |
 +----------------+------------------------------------------------+------------------------------------------------+
 | ``rst_link_n`` | ``link_valid``, ``link_first`` and             | The frame that was in progress at the          |
 |                | ``link_last`` are 0. The readout and ring      | assertion is dropped, and so is a frame that   |
@@ -239,7 +243,8 @@ given in the following table.
 +----------------+------------------------------------------------+------------------------------------------------+
 
 When the core and link resets overlap, the link FIFO stays empty until both
-sides are out of reset.
+sides are out of reset and the flush that follows has ended, a few cycles of
+each clock later.
 
 8. Requests that meet
 =====================

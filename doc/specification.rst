@@ -416,16 +416,21 @@ directly. The next word loads when ``link_valid`` is 0 or ``link_ready`` is 1.
 A ready registered first would lose or repeat a word when the serializer pauses
 (design review, DR-2), and its 4.5 ns budget allows the direct path.
 
-A reset of either domain resets the pointers of both sides, because a pointer
-reset on one side alone would show the other side a false fill level (design
-review, DR-5). Each reset reaches the other domain through a reset synchronizer
-(``tfa_reset_sync``) there. Until both sides are out of reset the FIFO stays
-empty, ``link_valid`` is 0 and the core side accepts and drops all writes.
-``fifo_discard`` is 1 until both sides are out of reset. The framer drops the
-rest of a view in which it sees ``fifo_discard``, and a whole view that starts
-while it is 1. The FIFO itself also drops every word after a reset until the
-next header arrives with the link side running, so the link always restarts
-at a header.
+A reset of the core or link domain flushes the FIFO through the flush
+handshake of section 8.2. While the flush lasts the pointers of both sides
+are cleared, no word is taken from the FIFO, and the core side accepts and
+drops every write. ``fifo_discard`` is 1 for as long as the core side
+flushes. The framer drops the rest of a view in which it sees
+``fifo_discard``, and a whole view that starts while it is 1. After the flush
+the FIFO also drops every word up to the next header, so the link always
+restarts at a header.
+
+A link reset clears the link output stage at once. A core reset reaches the
+link side two or three link cycles after its assertion, and words already in
+the FIFO are sent until then. The word on the link port at that time stays
+there until ``link_ready`` takes it, because it is a complete word of the
+frame, and ``link_valid``, ``link_first`` and ``link_last`` are then 0 until
+the flush ends. The frame in progress ends without its trailer.
 
 6. Ring stop
 ============
@@ -462,16 +467,22 @@ are reset by the ring reset only. Unmapped addresses read 0 and ignore writes.
 
 The core keeps a copy of ``MODULE_ID`` and ``K_INIT``, which is refreshed
 through a request and acknowledge handshake whose data register is held until
-acknowledged. A refresh follows each ring write and each release of either
-reset. The request and acknowledge registers of both sides are reset together,
-each reset reaching the other domain through a reset synchronizer there. This
-keeps a reset of one side from leaving them out of phase. The held data
-register has no reset, to keep a ring reset from changing data that the core is
-taking (design review, DR-10). The copy takes effect at the next close.
+acknowledged. A refresh follows each ring write and the end of each flush, and
+therefore each release of either reset. The held data register has no reset,
+to keep a ring reset from changing data that the core is taking (design
+review, DR-10). The copy takes effect at the next close.
 
 The status counters ``VIEWS``, ``LATE`` and ``LOST`` are kept in the core
 domain. They reach the ring domain as snapshots through a handshake of the same
 kind, which repeats continuously.
+
+A reset of the ring or core domain reaches the other side through one flush
+handshake (section 8.2) shared by both crossings. It clears the request and
+acknowledge toggles of both handshakes on both sides, which have no reset, and
+no transfer starts or is taken while it lasts. A transfer cut by a flush is
+repeated after it. The core copy keeps its value through a ring reset until
+the refresh after the flush, and the snapshots keep theirs through a core
+reset.
 
 7. Kit wrappers
 ===============
@@ -525,17 +536,72 @@ rather than cutting them.
 ----------
 
 Each domain has a separate active-low reset, asserted asynchronously and
-released through a reset synchronizer in its domain. No port accepts a transfer
-while the logic behind it is in reset. What a reset of one domain alone does is
-given in the following table.
+released through a reset synchronizer in its domain. A reset asserts
+asynchronously only the registers of its own domain, and no register of a
+running domain changes except at an edge of its own clock. No port accepts a
+transfer while the logic behind it is in reset.
+
+A reset reaches another domain only as a flush request through a two-flop
+synchronizer (``tfa_sync``). The link FIFO and the ring registers each have a
+flush handshake (``tfa_flush``, one instance on each side), which clears the
+registers that the two sides read from each other. These are the Gray
+pointers of the FIFO and the request and acknowledge toggles of the
+configuration and status transfers, and they have no reset. Each side of a
+handshake keeps the registers given in the following table.
+
+====================  ===========  ====================================================================
+Register              Reset value  Function
+====================  ===========  ====================================================================
+``request``           1            Set by the own reset, cleared one cycle after the clear that follows
+                                   the other side's acknowledge
+``acknowledge``       0            The other side's request, synchronized
+``acknowledge_last``  0            ``acknowledge`` of the previous cycle
+``granted``           0            The clear that follows the other side's acknowledge, one cycle later
+``holdoff_count``     ``HOLDOFF``  Counts down after the release, the other acknowledge is ignored
+                                   until it is 0
+====================  ===========  ====================================================================
+
+A side clears its shared registers synchronously at the edge at which it
+first sees the other side's synchronized request, which is the edge at which
+its acknowledge rises. With a request of its own it clears them again at the
+edge at which it sees the other side's synchronized acknowledge. Both edges
+fall while the other side is known to flush, so neither side sees a pointer
+or toggle of the other jump while it uses it. A side flushes while its
+request, the other side's synchronized request, its acknowledge or the
+acknowledge of the previous cycle is 1, and it then starts and takes no
+transfer. Its request falls one cycle after the clear, and the other side
+flushes for one cycle more after its acknowledge falls. Each side therefore
+resumes only after the cleared values of the other side have passed its
+synchronizers, with one cycle of skew allowed between two signals synchronized
+separately.
+
+An acknowledge that answered a request from before a short reset can still be
+high after the release. Each side ignores the other side's acknowledge until
+three cycles of the other clock have passed after its release, so that such an
+acknowledge has fallen by then. The hold-off counts are given in the following
+table.
+
+=========  ======  ===========  ============================
+Handshake  Side    ``HOLDOFF``  Covers
+=========  ======  ===========  ============================
+Link FIFO  core    4            3 link cycles (38.4 ns)
+Link FIFO  link    3            3 core cycles (30 ns)
+Registers  core    12           3 ring cycles (120 ns)
+Registers  ring    1            3 core cycles (30 ns)
+=========  ======  ===========  ============================
+
+At power-up both sides hold their requests, and the handshakes complete a few
+cycles of each clock after the later release. What a reset of one domain
+alone does is given in the following table.
 
 ==============  ======================================================================================
 Reset           Effect
 ==============  ======================================================================================
-``rst_core_n``  The views in progress are dropped and the link FIFO is flushed. The link side ends any
-                partial view without a trailer. After the release the view buffers are cleared
-                (section 2.4), the status counters are 0, and the core copy of the configuration is
-                reloaded from the ring registers. The next view is number 0 and carries ``FIRST``.
+``rst_core_n``  The views in progress are dropped and the link FIFO is flushed. The link side completes
+                the word on its port and ends any partial view without a trailer (section 5). After the
+                release the view buffers are cleared (section 2.4), the status counters are 0, and the
+                core copy of the configuration is reloaded from the ring registers. The next view is
+                number 0 and carries ``FIRST``.
 ``rst_link_n``  The link FIFO is flushed. The core discards the rest of the view in progress while its
                 drain runs on, and resumes with the next view's header. Accumulation goes on.
 ``rst_ring_n``  The ring registers return to their defaults, which reach the core copy like a write

@@ -1,6 +1,7 @@
 // ---------------------------------------------------------------------------
 // common.f    RTL shared by both kits, in data-flow order
 // ---------------------------------------------------------------------------
+rtl/tfa_flush.sv
 rtl/tfa_ingest.sv
 rtl/tfa_crossbar.sv
 rtl/tfa_bank.sv

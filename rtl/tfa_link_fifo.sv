@@ -8,7 +8,6 @@ module tfa_link_fifo (
   input  logic        clk_link,
   input  logic        link_rst_n,
   input  logic        scan_en,
-  input  logic        test_mode,
 
   // framer side, core clock
   input  logic        fifo_write,
@@ -27,30 +26,46 @@ module tfa_link_fifo (
   localparam int DEPTH = 16;
 
   // ---------------------------------------------------------------------------
-  // Reset coupling
+  // Flush handshake
   // ---------------------------------------------------------------------------
 
-  // A pointer reset on one side alone would show the other side a false
-  // fill level, so either reset clears both sides. Each side leaves reset
-  // through its own synchronizer once both resets are released.
-  logic        both_rst_n;
-  logic        write_rst_n;
-  logic        read_rst_n;
+  // A reset clears only its own side. The other side learns of it through
+  // the handshake, and each side clears its pointer synchronously while the
+  // other is known to flush, so neither ever sees a pointer jump while it
+  // reads it. Holdoffs are three cycles of the other clock.
+  logic        core_request;
+  logic        core_acknowledge;
+  logic        core_flushing;
+  logic        core_clear;
+  logic        link_request;
+  logic        link_acknowledge;
+  logic        link_flushing;
+  logic        link_clear;
 
-  assign both_rst_n = core_rst_n & link_rst_n;
-
-  tfa_reset_sync u_write_reset (
-    .clk       (clk_core),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (write_rst_n)
+  tfa_flush #(
+    .HOLDOFF (4)
+  ) u_core_flush (
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .other_request     (link_request),
+    .other_acknowledge (link_acknowledge),
+    .request           (core_request),
+    .acknowledge       (core_acknowledge),
+    .flushing          (core_flushing),
+    .clear             (core_clear)
   );
 
-  tfa_reset_sync u_read_reset (
-    .clk       (clk_link),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (read_rst_n)
+  tfa_flush #(
+    .HOLDOFF (3)
+  ) u_link_flush (
+    .clk               (clk_link),
+    .rst_n             (link_rst_n),
+    .other_request     (core_request),
+    .other_acknowledge (core_acknowledge),
+    .request           (link_request),
+    .acknowledge       (link_acknowledge),
+    .flushing          (link_flushing),
+    .clear             (link_clear)
   );
 
   // ---------------------------------------------------------------------------
@@ -63,52 +78,44 @@ module tfa_link_fifo (
   logic [4:0]  write_gray;
   logic [4:0]  read_gray;
   logic [4:0]  read_gray_synced;
-  logic        read_side_up;
   logic        discarding;
   logic        full;
   logic        push;
   logic        write_clk;
+  logic        write_clock_enable;
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_read_gray_sync
     tfa_sync u_sync (
       .clk   (clk_core),
-      .rst_n (write_rst_n),
+      .rst_n (core_rst_n),
       .d     (read_gray[bit_index]),
       .q     (read_gray_synced[bit_index])
     );
   end
 
-  tfa_sync u_read_side_sync (
-    .clk   (clk_core),
-    .rst_n (write_rst_n),
-    .d     (read_rst_n),
-    .q     (read_side_up)
-  );
-
   assign full = (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
 
-  // fifo_discard stays high until both sides are out of reset. Words are
-  // taken and dropped from the reset on, and after fifo_discard falls up to
+  // Words are taken and dropped while the flush lasts, and after it up to
   // the next view header, so the link restarts on a whole view whether or
   // not the framer stops writing.
-  assign fifo_discard = ~read_side_up;
-  assign fifo_ready = discarding | ~full;
-  assign push = fifo_write & ~full & (~discarding | (read_side_up & fifo_word[64]));
+  assign fifo_discard = core_flushing;
+  assign fifo_ready = core_flushing | discarding | ~full;
+  assign push = fifo_write & ~core_flushing & ~full & (~discarding | fifo_word[64]);
 
-  always_ff @(posedge clk_core or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      discarding <= 1'b1;
+    end else if (core_flushing) begin
       discarding <= 1'b1;
     end else if (push) begin
       discarding <= 1'b0;
     end
   end
 
-  // The write clock gate also opens while the side is in reset, so that
-  // the pointer sees clock edges under reset. Without that, a simulation
-  // whose reset starts low, with no falling edge, leaves it unreset.
-  logic        write_clock_enable;
-
-  assign write_clock_enable = push | ~write_rst_n;
+  // The pointer has no reset and is cleared by the handshake alone. A clear
+  // also writes a word into the memory, which the flushing link side never
+  // reads.
+  assign write_clock_enable = push | core_clear;
 
   tfa_clock_gate u_write_gate (
     .clk         (clk_core),
@@ -119,8 +126,8 @@ module tfa_link_fifo (
 
   assign write_pointer_next = write_pointer + 5'd1;
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge write_clk) begin
+    if (core_clear) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
@@ -148,7 +155,7 @@ module tfa_link_fifo (
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_write_gray_sync
     tfa_sync u_sync (
       .clk   (clk_link),
-      .rst_n (read_rst_n),
+      .rst_n (link_rst_n),
       .d     (write_gray[bit_index]),
       .q     (write_gray_synced[bit_index])
     );
@@ -157,14 +164,15 @@ module tfa_link_fifo (
   assign empty = (read_gray == write_gray_synced);
 
   // link_ready enables the stage directly. A registered ready would lose
-  // or repeat a word whenever the serializer pauses.
+  // or repeat a word whenever the serializer pauses. A flush stops the pops
+  // but lets the word on the port complete.
   assign advance = ~link_valid | link_ready;
-  assign pop = advance & ~empty;
+  assign pop = advance & ~empty & ~link_flushing;
   assign read_pointer_next = read_pointer + 5'd1;
   assign head_word = memory[read_pointer[3:0]];
 
-  always_ff @(posedge clk_link or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk_link) begin
+    if (link_clear) begin
       read_pointer <= '0;
       read_gray <= '0;
     end else if (pop) begin
@@ -173,18 +181,18 @@ module tfa_link_fifo (
     end
   end
 
-  always_ff @(posedge clk_link or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       link_valid <= 1'b0;
       link_data <= '0;
       link_first <= 1'b0;
       link_last <= 1'b0;
     end else if (advance) begin
-      link_valid <= ~empty;
-      if (!empty) begin
+      link_valid <= pop;
+      link_first <= pop & head_word[64];
+      link_last <= pop & head_word[65];
+      if (pop) begin
         link_data <= head_word[63:0];
-        link_first <= head_word[64];
-        link_last <= head_word[65];
       end
     end
   end

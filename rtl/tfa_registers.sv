@@ -8,7 +8,6 @@ module tfa_registers (
   input  logic       clk_core,
   input  logic       core_rst_n,
   input  logic       scan_en,
-  input  logic       test_mode,
 
   // ring stop
   input  logic       reg_write,
@@ -98,30 +97,46 @@ module tfa_registers (
   end
 
   // ---------------------------------------------------------------------------
-  // Handshake resets
+  // Flush handshake
   // ---------------------------------------------------------------------------
 
-  // Request and acknowledge of both crossings are cleared by either reset,
-  // so that neither side is left waiting for a toggle that the other side
-  // has lost. Each side leaves reset through its own synchronizer.
-  logic       both_rst_n;
-  logic       ring_handshake_rst_n;
-  logic       core_handshake_rst_n;
+  // A reset clears only its own side. Both crossings below share one
+  // handshake, which clears their request and acknowledge registers while
+  // the other side is known to flush. Holdoffs are three cycles of the other
+  // clock.
+  logic        ring_request;
+  logic        ring_acknowledge;
+  logic        ring_flushing;
+  logic        ring_clear;
+  logic        core_request;
+  logic        core_acknowledge;
+  logic        core_flushing;
+  logic        core_clear;
 
-  assign both_rst_n = ring_rst_n & core_rst_n;
-
-  tfa_reset_sync u_ring_handshake_reset (
-    .clk       (clk_ring),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_handshake_rst_n)
+  tfa_flush #(
+    .HOLDOFF (1)
+  ) u_ring_flush (
+    .clk               (clk_ring),
+    .rst_n             (ring_rst_n),
+    .other_request     (core_request),
+    .other_acknowledge (core_acknowledge),
+    .request           (ring_request),
+    .acknowledge       (ring_acknowledge),
+    .flushing          (ring_flushing),
+    .clear             (ring_clear)
   );
 
-  tfa_reset_sync u_core_handshake_reset (
-    .clk       (clk_core),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_handshake_rst_n)
+  tfa_flush #(
+    .HOLDOFF (12)
+  ) u_core_flush (
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .other_request     (ring_request),
+    .other_acknowledge (ring_acknowledge),
+    .request           (core_request),
+    .acknowledge       (core_acknowledge),
+    .flushing          (core_flushing),
+    .clear             (core_clear)
   );
 
   // ---------------------------------------------------------------------------
@@ -142,23 +157,29 @@ module tfa_registers (
 
   tfa_sync u_config_acknowledge_sync (
     .clk   (clk_ring),
-    .rst_n (ring_handshake_rst_n),
+    .rst_n (ring_rst_n),
     .d     (config_acknowledge),
     .q     (config_acknowledge_synced)
   );
 
-  // Every release of either reset and every ring write starts a transfer.
-  assign config_start = config_pending & (config_request == config_acknowledge_synced);
+  // Every flush, whichever reset caused it, and every ring write start a
+  // transfer.
+  assign config_start = config_pending & ~ring_flushing &
+                        (config_request == config_acknowledge_synced);
 
-  always_ff @(posedge clk_ring or negedge ring_handshake_rst_n) begin
-    if (!ring_handshake_rst_n) begin
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       config_pending <= 1'b1;
-      config_request <= 1'b0;
     end else begin
-      config_pending <= (config_pending & ~config_start) | reg_write;
-      if (config_start) begin
-        config_request <= ~config_request;
-      end
+      config_pending <= (config_pending & ~config_start) | reg_write | ring_flushing;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (ring_clear) begin
+      config_request <= 1'b0;
+    end else if (config_start) begin
+      config_request <= ~config_request;
     end
   end
 
@@ -170,15 +191,15 @@ module tfa_registers (
 
   tfa_sync u_config_request_sync (
     .clk   (clk_core),
-    .rst_n (core_handshake_rst_n),
+    .rst_n (core_rst_n),
     .d     (config_request),
     .q     (config_request_synced)
   );
 
-  always_ff @(posedge clk_core or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) begin
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
       config_acknowledge <= 1'b0;
-    end else begin
+    end else if (!core_flushing) begin
       config_acknowledge <= config_request_synced;
     end
   end
@@ -190,7 +211,7 @@ module tfa_registers (
     if (!core_rst_n) begin
       cfg_module_id <= MODULE_ID_DEFAULT;
       cfg_k_init <= K_INIT_DEFAULT;
-    end else if (config_request_synced != config_acknowledge) begin
+    end else if (!core_flushing && config_request_synced != config_acknowledge) begin
       cfg_module_id <= config_hold[12:5];
       cfg_k_init <= held_k_init;
     end
@@ -210,15 +231,15 @@ module tfa_registers (
 
   tfa_sync u_status_acknowledge_sync (
     .clk   (clk_core),
-    .rst_n (core_handshake_rst_n),
+    .rst_n (core_rst_n),
     .d     (status_acknowledge),
     .q     (status_acknowledge_synced)
   );
 
-  assign status_start = (status_request == status_acknowledge_synced);
+  assign status_start = ~core_flushing & (status_request == status_acknowledge_synced);
 
-  always_ff @(posedge clk_core or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) begin
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
       status_request <= 1'b0;
     end else if (status_start) begin
       status_request <= ~status_request;
@@ -233,15 +254,15 @@ module tfa_registers (
 
   tfa_sync u_status_request_sync (
     .clk   (clk_ring),
-    .rst_n (ring_handshake_rst_n),
+    .rst_n (ring_rst_n),
     .d     (status_request),
     .q     (status_request_synced)
   );
 
-  always_ff @(posedge clk_ring or negedge ring_handshake_rst_n) begin
-    if (!ring_handshake_rst_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (ring_clear) begin
       status_acknowledge <= 1'b0;
-    end else begin
+    end else if (!ring_flushing) begin
       status_acknowledge <= status_request_synced;
     end
   end
@@ -251,7 +272,7 @@ module tfa_registers (
       views_snapshot <= 8'h00;
       late_snapshot <= 8'h00;
       lost_snapshot <= 8'h00;
-    end else if (status_request_synced != status_acknowledge) begin
+    end else if (!ring_flushing && status_request_synced != status_acknowledge) begin
       views_snapshot <= status_hold[23:16];
       late_snapshot <= status_hold[15:8];
       lost_snapshot <= status_hold[7:0];

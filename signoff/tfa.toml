@@ -50,19 +50,26 @@ reason = "Gray-coded pointers of the link FIFO, one bit changing a cycle, each b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link_fifo.u_read_reset.u_stage2"]
-reason = "Release of the FIFO read side, synchronized so that the core side stops discarding only at a view header."
+from   = ["u_link_fifo.u_core_flush.request", "u_link_fifo.u_core_flush.acknowledge",
+          "u_link_fifo.u_link_flush.request", "u_link_fifo.u_link_flush.acknowledge"]
+reason = "Flush request and acknowledge of the link FIFO, by which a reset of one side reaches the other, each through two flops."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_link_fifo.memory"]
-reason = "FIFO words are read on the link side only after the synchronized write pointer has passed them."
+reason = "FIFO words are read on the link side only after the synchronized write pointer has passed them, and never while a flush lasts."
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_registers.config_request", "u_registers.config_acknowledge",
           "u_registers.status_request", "u_registers.status_acknowledge"]
 reason = "Request and acknowledge toggles of the configuration and status handshakes."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_core_flush.request", "u_registers.u_core_flush.acknowledge",
+          "u_registers.u_ring_flush.request", "u_registers.u_ring_flush.acknowledge"]
+reason = "Flush request and acknowledge of the register handshakes, by which a reset of one side reaches the other, each through two flops."
 
 [[crossing]]
 scheme = "qualified"
@@ -76,12 +83,6 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_link_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "Each raw reset port reaches only the reset synchronizer of its own domain."
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_core_reset.u_stage2", "u_link_reset.u_stage2", "u_ring_reset.u_stage2"]
-modes  = ["func"]
-reason = "Either reset of the link FIFO and of the register handshakes clears both sides, through a reset synchronizer in the other domain."
 
 [[crossing]]
 scheme = "other"
