@@ -15,7 +15,10 @@ be shown with a failing case were taken. The plan was then changed, and each
 fix now stands in the specification or the interface document.
 
 A later change to the architecture is reviewed in the same way, and its
-findings are added to the table below.
+findings are added to the table below. Items DR-12 and DR-13 come from a
+second reading of the plan against the requirements after the first full
+layout. Each was first shown failing on the design by the test named in the
+last column, then fixed.
 
 2. Findings
 ===========
@@ -52,12 +55,12 @@ testbench run (``+test=NAME``) or layout run that must show the fix.
 |       | Metal5 straps, so four macros stay       |          | (specification, section 9.5).      | macros and ir pass       |
 |       | unpowered.                               |          |                                    |                          |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------+
-| DR-5  | With the write pointer at 13 and the     | High     | Each reset also resets the other   | ``+test=core_reset``,    |
-|       | read pointer at 9, a core reset alone    |          | side's pointers through a reset    | ``+test=link_reset``     |
-|       | clears the write pointer, and the link   |          | synchronizer there, and the FIFO   |                          |
-|       | side sees 23 words in a 16-word FIFO. A  |          | stays empty until both sides are   |                          |
-|       | link reset alone leaves the core         |          | released (specification, section   |                          |
-|       | counting 13 words.                       |          | 5).                                |                          |
+| DR-5  | With the write pointer at 13 and the     | High     | Both sides clear their pointers    | ``+test=core_reset``,    |
+|       | read pointer at 9, a core reset alone    |          | after either reset, each on its    | ``+test=link_reset``     |
+|       | clears the write pointer, and the link   |          | own clock through the flush        |                          |
+|       | side sees 23 words in a 16-word FIFO. A  |          | handshake of DR-13, and the FIFO   |                          |
+|       | link reset alone leaves the core         |          | stays empty until the flush ends   |                          |
+|       | counting 13 words.                       |          | (specification, section 5).        |                          |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------+
 | DR-6  | A bank needs 40,000 to 50,000 um² of     | High     | Channels of about 140 um           | Run place-01: channels   |
 |       | logic (465 scan flip-flops alone take    |          | (specification, section 9.2).      | 11 to 36% full (limit    |
@@ -87,12 +90,31 @@ testbench run (``+test=NAME``) or layout run that must show the fix.
 | DR-10 | A core reset alone returns the core copy | Medium   | The core copy is reloaded after    | ``+test=core_reset``,    |
 |       | of the module identifier to its default  |          | each ring write and each release   | ``+test=ring_reset``     |
 |       | while the ring reads back the programmed |          | of either reset. Request and       |                          |
-|       | value. A ring reset during a transfer    |          | acknowledge are reset together,    |                          |
-|       | leaves request and acknowledge out of    |          | and the held data has no reset     |                          |
-|       | phase.                                   |          | (specification, section 6.2).      |                          |
+|       | value. A ring reset during a transfer    |          | acknowledge are cleared together   |                          |
+|       | leaves request and acknowledge out of    |          | by the flush handshake of DR-13,   |                          |
+|       | phase.                                   |          | and the held data has no reset     |                          |
+|       |                                          |          | (specification, section 6.2).      |                          |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------+
 | DR-11 | Counting the last cycle less the first   | Low      | The figure adds two for the last   | ``+test=workload``,      |
 |       | plus one gives 4,095 for a view without  |          | beat's slot, so 4,096 means no     | figure                   |
 |       | a stall, so the limit of 4,096 passes    |          | stall (specification, section      | ``accumulate_cycles``    |
 |       | one stall cycle.                         |          | 11.3).                             |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| DR-12 | A pixel holds 400 counts from sub-frames | High     | Every beat adds, whatever its      | Run close_among_beats    |
+|       | 0 to 3 when its next sub-frame-0 beat    |          | sub-frame. The drain's clear and   | (the view must hold 500, |
+|       | (100) is accepted just before the close. |          | the reset clear leave each word at | then 73), the bench's    |
+|       | It belongs to the closing view, and an   |          | 0 when its view opens, so a view's | tally in every run, and  |
+|       | overwrite on sub-frame 0 sends 100. A    |          | first beat still sets the count    | the random runs          |
+|       | sub-frame-3 beat accepted just after a   |          | (specification, section 2.3).      |                          |
+|       | close is erased by the next view's       |          |                                    |                          |
+|       | sub-frame-0 beat.                        |          |                                    |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| DR-13 | With the FIFO full and the core stalled, | High     | A reset clears only its own        | The netlist check        |
+|       | ``rst_link_n`` alone asserts the core    |          | domain. It reaches the other side  | ``make reset-domains``,  |
+|       | side's reset synchronizer at once, so    |          | as a flush request through a       | the off-edge monitors of |
+|       | pointers and flags of running core logic |          | synchronizer, and both sides clear | every bench run, and the |
+|       | change inside its setup window. A core   |          | their shared pointers and          | runs core_reset,         |
+|       | reset alone drops ``link_valid`` at any  |          | handshake flags on their own clock | link_reset and           |
+|       | moment in front of a running serializer. |          | until it is acknowledged           | ring_reset               |
+|       | The register handshakes share the fault. |          | (specification, section 5).        |                          |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------+
