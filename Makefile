@@ -333,17 +333,22 @@ early: $(BUILD)/place/3_place.odb
 SIGNOFF_CORES ?= 10
 OWN_CHECKS := views check-floorplan check-final scan-shift scan-shift-final scan-shift-final-fault \
               xcheck reset-domains reset-domains-fault stream-compare stream-compare-fault lanes sky130
+# The feed points follow the grid, which moves with the die, so they are
+# written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
+# writes a new runs/signoff.csv after an intended change of the design.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/6_final.odb
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 	$(MAKE) --no-print-directory reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
-	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) --out build/signoff/tfa
+	$(MAKE) --no-print-directory power-sources
+	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa
 
 sky130: build/tfa_sky130/synth/tfa.v
 	signoff run signoff/tfa_sky130.toml --only lock,design,size --out build/signoff/sky130
 
 # Every step runs, and the last line counts them
-CI_STEPS := model function bench-all synth place check-floorplan check-floorplan-fault equiv early \
-            scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130
+CI_STEPS := model function bench-all synth reset-domains reset-domains-fault place check-floorplan \
+            check-floorplan-fault equiv early scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
