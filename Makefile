@@ -26,7 +26,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 ci lanes \
-        stream-compare stream-compare-fault signoff clean FORCE
+        stream-compare stream-compare-fault density signoff clean FORCE
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -320,6 +320,17 @@ stream-compare-fault: $(BUILD)/final/6_final.odb
 	cat build/faults/stream.log
 	grep -q 'the first is word $(STREAM_FAULT_WORD) ' build/faults/stream.log \
 	    || { echo "the stream compare did not name word $(STREAM_FAULT_WORD)"; exit 1; }
+
+# The kit's density rules on the block's GDS, outside the sign-off command,
+# which does not check density; about 40 minutes on two threads
+density: $(BUILD)/final/6_final.odb
+	rm -rf $(BUILD)/final/density
+	$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(BUILD)/final/tfa.gds) \
+	    --topcell=tfa --density_only --density_thr=2 --run_dir=$(abspath $(BUILD)/final/density) \
+	    > $(BUILD)/final/density.log 2>&1 || true
+	grep 'Density %' $(BUILD)/final/density.log | sed 's/.*: //'
+	grep -q 'Completed running Density checks' $(BUILD)/final/density.log
+	! grep -q 'Violations were detected' $(BUILD)/final/density.log
 
 # ------------------------------------------------------------------ signoff --
 function:

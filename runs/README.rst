@@ -22,10 +22,15 @@ mutants-01  39c916d  RTL         n/a               n/a         n/a        n/a   
 mutants-02  857dd70  RTL         n/a               n/a         n/a        n/a       n/a    27 of 30, 18 of 20
 signoff-01  56f0d0b  sign-off    +1.671 ns         0           +0.051 ns  0         0      879,710 um2, 52.0%
 signoff-02  cbdb971  sign-off    +1.553 ns         0           +0.076 ns  0         0      882,210 um2, 52.1%
+mutants-03  b9a6904  RTL         n/a               n/a         n/a        n/a       n/a    27 of 30, 17 of 20
+signoff-03  b9a6904  sign-off    +1.734 ns         0           +0.084 ns  0         0      880,459 um2, 52.2%
+signoff-04  43e335f  sign-off    +1.734 ns         0           +0.084 ns  0         0      880,459 um2, 52.2%
 ==========  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
 pins, left to the clock-tree stage. From the routed runs on, hold is the
 sign-off command's at the fast corner, overflow counts global-route edges
 short of tracks, and DRC counts the router's and the kit deck's markers.
-runs/signoff.csv holds the figures that run signoff-02 recorded.
+runs/signoff.csv holds the figures that run signoff-04 recorded, after the
+RTL change of design review items DR-12 and DR-13 (run signoff-03 failed its
+record check against those of run signoff-02).
