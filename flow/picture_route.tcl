@@ -16,11 +16,14 @@ read_def $out_dir/5_route.def
 # Routed layout
 # ===========================================================================
 
-# Supply straps would hide the signal wires
-save_image -width $picture_width \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $out_dir/5_route.png
+# Supply straps would hide the signal wires. The small copy goes into the
+# run records and the README.
+foreach {width name} [list $picture_width 5_route.png 480 5_route_small.png] {
+    save_image -width $width \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        $out_dir/$name
+}
 
 # ===========================================================================
 # Congestion
