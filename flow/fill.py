@@ -50,6 +50,11 @@ NO_METAL_FILL = 160
 BOUNDARY = (189, 0)
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 
+# The SRAMs obstruct Metal1 to Metal4 and hold no Metal5 and no fill
+# exclusion, so Metal5 is filled over them too. Without it the 800 um windows
+# over the macros stay below the kit's Metal5 density.
+OVER_MACROS = {"Metal5"}
+
 # Density limits as the kit's density deck names them, with the coverage
 # rules of the 800 um windows where the deck has them
 LIMITS = {
@@ -95,13 +100,14 @@ def outline(def_file):
 # ===========================================================================
 
 class Shapes:
-    """Shapes of the top cell and the standard cells; macros stay out."""
+    """Shapes of the top cell and the standard cells, and of the macros
+    where asked."""
 
     def __init__(self, layout, top):
         self.layout = layout
         self.top = top
 
-    def of(self, *layers, top_only=False):
+    def of(self, *layers, top_only=False, macros=False):
         iterators = []
         for spec in layers:
             layer, datatype = spec if isinstance(spec, tuple) else (spec, 0)
@@ -109,7 +115,8 @@ class Shapes:
             if index is None:
                 continue
             shapes = self.top.begin_shapes_rec(index)
-            shapes.unselect_cells(MACROS)
+            if not macros:
+                shapes.unselect_cells(MACROS)
             if top_only:
                 shapes.max_depth = 0
             iterators.append(shapes)
@@ -170,7 +177,7 @@ def fill(layout, top, area, keep_out, layer, sizes, space, label):
     for number, (width, height) in enumerate(sizes):
         patterns.append(fill_cell(layout, f"{label}_{number}", layer, width, height))
     target = top.shapes(index)
-    boxes = 0
+    boxes = dropped = 0
     for piece in pieces(layout, area, keep_out, margin):
         scratch = layout.create_cell(f"{label}_SCRATCH")
         left = piece
@@ -184,16 +191,44 @@ def fill(layout, top, area, keep_out, layer, sizes, space, label):
             placed = db.Region(scratch.begin_shapes_rec(index))
             left = piece - placed.sized(margin)
         scratch.flatten(False)
+        placed = []
         for shape in scratch.shapes(index).each():
             box = shape.box
             shift = db.Vector(round(box.left / grid) * grid - box.left,
                               round(box.bottom / grid) * grid - box.bottom)
-            target.insert(box.moved(shift))
-            boxes += 1
+            placed.append(box.moved(shift))
+        kept = spaced(placed, margin - 2 * grid)
+        dropped += len(placed) - len(kept)
+        for box in kept:
+            target.insert(box)
+        boxes += len(kept)
         layout.delete_cell(scratch.cell_index())
     for cell, box in patterns:
         layout.delete_cell(cell.cell_index())
-    return boxes
+    return boxes, dropped
+
+
+def spaced(boxes, space):
+    """The boxes less each one that comes closer than the space to a box
+    kept before it. The iterations of fill_region_multi, each with an origin
+    of its own, were seen to place boxes 0.035 um apart."""
+    bucket = 2 * space + max((max(box.width(), box.height()) for box in boxes), default=1)
+    kept = []
+    grid = {}
+    for box in boxes:
+        column, row = box.left // bucket, box.bottom // bucket
+        clash = False
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for other in grid.get((column + dx, row + dy), ()):
+                    gap_x = max(0, other.left - box.right, box.left - other.right)
+                    gap_y = max(0, other.bottom - box.top, box.bottom - other.top)
+                    if gap_x * gap_x + gap_y * gap_y < space * space:
+                        clash = True
+        if not clash:
+            kept.append(box)
+            grid.setdefault((column, row), []).append(box)
+    return kept
 
 
 # ===========================================================================
@@ -398,8 +433,12 @@ def fill_layers(job):
     elif group != "TopMetal1":
         layer = METALS[group]
         space = rules["MFil_c"]
-        keep_out = keep(shapes.of(layer, (layer, PIN)) + [macros], space)
-        keep_out += keep(shapes.of(TRANS), rules["MFil_d"])
+        if group in OVER_MACROS:
+            keep_out = keep(shapes.of(layer, (layer, PIN), macros=True), space)
+            keep_out += keep(shapes.of(TRANS, macros=True), rules["MFil_d"])
+        else:
+            keep_out = keep(shapes.of(layer, (layer, PIN)) + [macros], space)
+            keep_out += keep(shapes.of(TRANS), rules["MFil_d"])
         keep_out += keep(shapes.of((layer, NOFILL), (layer, SLIT), NO_METAL_FILL), 0)
         largest = rules["MFil_a2"]
         sizes = [(largest, largest), (rules["MFil_size_x"], rules["MFil_size_y"]),
@@ -456,8 +495,8 @@ def main():
                 target = top.shapes(layout.layer(layer, FILL))
                 for left, bottom, right, top_edge in coordinates:
                     target.insert(db.Box(left, bottom, right, top_edge))
-            for name, count in counts.items():
-                print(f"{name:<24}{count:10d} boxes  {seconds:6.0f} s", flush=True)
+            for name, (count, dropped) in counts.items():
+                print(f"{name:<24}{count:10d} boxes  {dropped:4d} dropped  {seconds:6.0f} s", flush=True)
 
     gds_out.parent.mkdir(parents=True, exist_ok=True)
     layout.write(str(gds_out))
