@@ -28,7 +28,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
-        stream-compare stream-compare-fault density signoff clean FORCE
+        stream-compare stream-compare-fault density drc-extra signoff clean FORCE
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -158,6 +158,7 @@ $(BUILD)/final/6_final.odb: $(STAMPS)/finish.sum
 	mkdir -p $(@D)
 	$(call LAYOUT,flow/finish.tcl,$(@D)/finish.log)
 	$(PYTHON_EXE) flow/gds.py $(@D)/6_final.def $(@D)/tfa.gds > $(@D)/gds.log 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_final.tcl > $(@D)/picture.log 2>&1
 
 $(STAMPS)/eco.sum: $(BUILD)/final/6_final.odb FORCE
 	$(call content_stamp,$(BUILD)/final/6_final.odb $(SDC) flow/settings.tcl flow/eco.tcl tools/layout_options.tcl,THREADS=$(THREADS))
@@ -582,6 +583,17 @@ reset-timed-fault: reset-timed-setup
 	if grep -q '^PASS' build/faults/timed_window.verdict; then \
 	    echo "the link monitor missed outputs changing after a window of $$window ns"; exit 1; fi; \
 	grep -m1 -E '^ERROR .*changed [0-9.]+ ns after the last clk_link edge' build/faults/timed_window.log
+
+# The sign-off DRC with the kit's extra rules, which the release bars leave
+# out at this size. It runs on one core for about three hours, so the
+# configuration is written with six times the time-outs.
+drc-extra: $(BUILD)/fill/tfa.gds
+	mkdir -p build/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design  = /patience = 6\n&/' \
+	    signoff/tfa.toml > build/signoff/tfa_extra_rules.toml
+	grep -q '^extra_rules = true$$' build/signoff/tfa_extra_rules.toml
+	grep -q '^patience = 6$$' build/signoff/tfa_extra_rules.toml
+	signoff run build/signoff/tfa_extra_rules.toml -j 1 --only drc --out build/signoff/drc_extra
 
 # The kit's density rules on the filled GDS, outside the sign-off command,
 # which does not check density by default
