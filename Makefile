@@ -159,12 +159,30 @@ $(BUILD)/final/6_final.odb: $(STAMPS)/finish.sum
 	$(call LAYOUT,flow/finish.tcl,$(@D)/finish.log)
 	$(PYTHON_EXE) flow/gds.py $(@D)/6_final.def $(@D)/tfa.gds > $(@D)/gds.log 2>&1
 
+# ECO round on the final database. ECO_SCRIPT names the edits, which run
+# inside an incremental global route (flow/eco_repair.tcl repairs timing);
+# the stage legalizes and routes what they change and puts fill back around
+# it. Without a script the round edits nothing and must give back the final
+# database: the same cells and places, decap cells included, the same nets
+# and pins, no router marker and the same slacks within 1 ps. With one, the
+# differences are reported. ECO_CHECK=same or report overrides the verdict,
+# and ECO_SPEF_DIR times the edits on a sign-off run's parasitics.
+ECO_SCRIPT   ?=
+ECO_CHECK    ?=
+ECO_SPEF_DIR ?=
+ECO_ENV       = ECO_SCRIPT=$(ECO_SCRIPT) ECO_CHECK=$(ECO_CHECK) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+                DETAIL_ROUTE_THREADS=$(ROUTE_THREADS)
 $(STAMPS)/eco.sum: $(BUILD)/final/6_final.odb FORCE
-	$(call content_stamp,$(BUILD)/final/6_final.odb $(SDC) flow/settings.tcl flow/eco.tcl tools/layout_options.tcl,THREADS=$(THREADS))
+	$(call content_stamp,$(BUILD)/final/6_final.odb $(SDC) flow/settings.tcl flow/eco.tcl $(ECO_SCRIPT) tools/layout_options.tcl,THREADS=$(THREADS) $(ECO_ENV))
 
+# A failed round keeps its database as 7_eco_failed.odb
 $(BUILD)/final/eco/7_eco.odb: $(STAMPS)/eco.sum
 	mkdir -p $(@D)
-	$(call LAYOUT,flow/eco.tcl,$(@D)/eco.log)
+	rm -f $@ $(@D)/eco.rpt $(@D)/7_eco_failed.odb
+	$(ECO_ENV) $(call LAYOUT,flow/eco.tcl,$(@D)/eco.log) \
+	    || { if test -f $@; then mv $@ $(@D)/7_eco_failed.odb; fi; \
+	         if test -f $(@D)/eco.rpt; then cat $(@D)/eco.rpt; else tail -n 20 $(@D)/eco.log; fi; exit 1; }
+	cat $(@D)/eco.rpt
 
 # Metal and active fill of the GDS, with the L as the block's boundary
 $(STAMPS)/fill.sum: $(BUILD)/final/6_final.odb FORCE
