@@ -22,7 +22,7 @@ RTL_SKY130   := $(shell grep -v -e '^\s*//' -e '^\s*\#' -e '^\s*$$' rtl/sky130.f
 SDC          := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: all model cases bench bench-all lanes synth synth-sky130 floorplan pdn place \
-        cts route finish fill eco views port-slack power-sources check-final \
+        cts route finish fill eco eco-fault views port-slack power-sources check-final \
         check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
         check-views-abstract check-views-abstract-fault \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
@@ -183,6 +183,22 @@ $(BUILD)/final/eco/7_eco.odb: $(STAMPS)/eco.sum
 	    || { if test -f $@; then mv $@ $(@D)/7_eco_failed.odb; fi; \
 	         if test -f $(@D)/eco.rpt; then cat $(@D)/eco.rpt; else tail -n 20 $(@D)/eco.log; fi; exit 1; }
 	cat $(@D)/eco.rpt
+
+# The compare must fail on a round whose script, run as one that changes
+# nothing, removes a decap cell, adds 5 ps to the core clock's setup
+# uncertainty and puts a Metal2 obstruction over a logic cell's wires
+ECO_FAULT := build/faults/eco
+eco-fault: $(BUILD)/final/6_final.odb
+	mkdir -p $(ECO_FAULT)
+	rm -f $(ECO_FAULT)/eco.rpt
+	if ECO_SCRIPT=tests/eco/drop_decap.tcl ECO_CHECK=same ECO_SPEF_DIR= ECO_OUT=$(ECO_FAULT) \
+	    DETAIL_ROUTE_THREADS=$(ROUTE_THREADS) $(call LAYOUT,flow/eco.tcl,$(ECO_FAULT)/eco.log); then \
+	    cat $(ECO_FAULT)/eco.rpt; echo "the ECO compare missed a removed decap cell"; exit 1; fi
+	test -f $(ECO_FAULT)/eco.rpt || { tail -n 20 $(ECO_FAULT)/eco.log; exit 1; }
+	sed -n '/^differences/,$$p' $(ECO_FAULT)/eco.rpt
+	grep -q '^  instance DECAP_0 sg13g2_decap_[48] removed$$' $(ECO_FAULT)/eco.rpt
+	grep -q '^  timing clk_core func_slow setup: WNS ' $(ECO_FAULT)/eco.rpt
+	grep -Eq '^FAIL eco: [1-9][0-9]* router markers, [0-9]+ differences from the final database$$' $(ECO_FAULT)/eco.rpt
 
 # Metal and active fill of the GDS, with the L as the block's boundary
 $(STAMPS)/fill.sum: $(BUILD)/final/6_final.odb FORCE
