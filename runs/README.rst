@@ -31,6 +31,7 @@ sky130-01   0fe5ba9  sky130      n/a               n/a         n/a        n/a   
 pins-01     eb80094  final       +1.627 ns         0           +0.056 ns  0         0      877,957 um2, 52.2%
 fill-01     7b34479  fill        +1.733 ns         0           +0.082 ns  0         0      880,416 um2, 52.2%
 signoff-05  f974cbe  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
+eco-01      f1e2f60  ECO         +1.228 ns (flow)  0           +0.049 ns  n/a       0      877,903 um2, 52.2%
 ==========  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -40,5 +41,7 @@ short of tracks, and DRC counts the router's and the kit deck's markers.
 runs/signoff.csv holds the figures recorded on the layout of run signoff-05,
 after the fill, the written pin order and the change to the kit's Liberty
 (signoff-04 had recorded them after the RTL change of design review items
-DR-12 and DR-13). Runs abstract-trial-01 and abstract-trial-02 check the
-hand-off abstract, not the block, and have no row.
+DR-12 and DR-13). Run eco-01 gives the ECO stage's own timing of the
+layout tool, hold at the fast corner, and the router's markers. Runs
+abstract-trial-01 and abstract-trial-02 check the hand-off abstract, not the
+block, and have no row.
