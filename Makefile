@@ -22,7 +22,7 @@ RTL_SKY130   := $(shell grep -v -e '^\s*//' -e '^\s*\#' -e '^\s*$$' rtl/sky130.f
 SDC          := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: all model cases bench bench-all lanes synth synth-sky130 floorplan pdn place \
-        cts route finish fill eco views port-slack power-sources check-final \
+        cts route finish fill eco eco-fault views port-slack power-sources check-final \
         check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
         check-views-abstract check-views-abstract-fault \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
@@ -160,12 +160,46 @@ $(BUILD)/final/6_final.odb: $(STAMPS)/finish.sum
 	$(PYTHON_EXE) flow/gds.py $(@D)/6_final.def $(@D)/tfa.gds > $(@D)/gds.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_final.tcl > $(@D)/picture.log 2>&1
 
+# ECO round on the final database. ECO_SCRIPT names the edits, which run
+# inside an incremental global route (flow/eco_repair.tcl repairs timing);
+# the stage legalizes and routes what they change and puts fill back around
+# it. Without a script the round edits nothing and must give back the final
+# database: the same cells and places, decap cells included, the same nets
+# and pins, no router marker and the same slacks within 1 ps. With one, the
+# differences are reported. ECO_CHECK=same or report overrides the verdict,
+# and ECO_SPEF_DIR times the edits on a sign-off run's parasitics.
+ECO_SCRIPT   ?=
+ECO_CHECK    ?=
+ECO_SPEF_DIR ?=
+ECO_ENV       = ECO_SCRIPT=$(ECO_SCRIPT) ECO_CHECK=$(ECO_CHECK) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+                DETAIL_ROUTE_THREADS=$(ROUTE_THREADS)
 $(STAMPS)/eco.sum: $(BUILD)/final/6_final.odb FORCE
-	$(call content_stamp,$(BUILD)/final/6_final.odb $(SDC) flow/settings.tcl flow/eco.tcl tools/layout_options.tcl,THREADS=$(THREADS))
+	$(call content_stamp,$(BUILD)/final/6_final.odb $(SDC) flow/settings.tcl flow/eco.tcl $(ECO_SCRIPT) tools/layout_options.tcl,THREADS=$(THREADS) $(ECO_ENV))
 
+# A failed round keeps its database as 7_eco_failed.odb
 $(BUILD)/final/eco/7_eco.odb: $(STAMPS)/eco.sum
 	mkdir -p $(@D)
-	$(call LAYOUT,flow/eco.tcl,$(@D)/eco.log)
+	rm -f $@ $(@D)/eco.rpt $(@D)/7_eco_failed.odb
+	$(ECO_ENV) $(call LAYOUT,flow/eco.tcl,$(@D)/eco.log) \
+	    || { if test -f $@; then mv $@ $(@D)/7_eco_failed.odb; fi; \
+	         if test -f $(@D)/eco.rpt; then cat $(@D)/eco.rpt; else tail -n 20 $(@D)/eco.log; fi; exit 1; }
+	cat $(@D)/eco.rpt
+
+# The compare must fail on a round whose script, run as one that changes
+# nothing, removes a decap cell, adds 5 ps to the core clock's setup
+# uncertainty and puts a Metal2 obstruction over a logic cell's wires
+ECO_FAULT := build/faults/eco
+eco-fault: $(BUILD)/final/6_final.odb
+	mkdir -p $(ECO_FAULT)
+	rm -f $(ECO_FAULT)/eco.rpt
+	if ECO_SCRIPT=tests/eco/drop_decap.tcl ECO_CHECK=same ECO_SPEF_DIR= ECO_OUT=$(ECO_FAULT) \
+	    DETAIL_ROUTE_THREADS=$(ROUTE_THREADS) $(call LAYOUT,flow/eco.tcl,$(ECO_FAULT)/eco.log); then \
+	    cat $(ECO_FAULT)/eco.rpt; echo "the ECO compare missed a removed decap cell"; exit 1; fi
+	test -f $(ECO_FAULT)/eco.rpt || { tail -n 20 $(ECO_FAULT)/eco.log; exit 1; }
+	sed -n '/^differences/,$$p' $(ECO_FAULT)/eco.rpt
+	grep -q '^  instance DECAP_0 sg13g2_decap_[48] removed$$' $(ECO_FAULT)/eco.rpt
+	grep -q '^  timing clk_core func_slow setup: WNS ' $(ECO_FAULT)/eco.rpt
+	grep -Eq '^FAIL eco: [1-9][0-9]* router markers, [0-9]+ differences from the final database$$' $(ECO_FAULT)/eco.rpt
 
 # Metal and active fill of the GDS, with the L as the block's boundary
 $(STAMPS)/fill.sum: $(BUILD)/final/6_final.odb FORCE
