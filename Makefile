@@ -674,7 +674,7 @@ OWN_CHECKS := views check-floorplan check-final scan-shift scan-shift-final scan
               reset-timed reset-timed-fault
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
               check-views-abstract check-views-abstract-fault abstract-trial abstract-trial-fault \
-              mutant-proofs mutant-proofs-fault sky130-function
+              mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.
