@@ -499,7 +499,10 @@ def main():
                 print(f"{name:<24}{count:10d} boxes  {dropped:4d} dropped  {seconds:6.0f} s", flush=True)
 
     gds_out.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(gds_out))
+    # Without time stamps equal fills give equal files
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(gds_out), options)
     print(f"wrote {gds_out}  {time.time() - start:.0f} s", flush=True)
 
     report(layout, top, chip, rules, sys.stdout)
