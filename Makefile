@@ -410,11 +410,19 @@ equiv: $(BUILD)/place/3_place.odb
 	$(call EQUIVALENCE_PROOF,$(BUILD)/place/3_place.v,$(BUILD)/synth/hints,$(BUILD)/equiv)
 	tail -n 1 $(BUILD)/equiv/run.log
 
-# The floorplan check on the final layout, fill and tree buffers included
+# The floorplan check on the final layout, fill and tree buffers included,
+# and the clock trees against their targets with the slow parasitics. Both
+# run, and a log without its verdict line is shown in full.
 check-final: $(BUILD)/final/6_final.odb
+	status=0; \
 	CHECK_DEF=$(BUILD)/final/6_final.def openroad -no_splash -exit flow/check_floorplan.tcl \
-	    > $(BUILD)/final/check.log 2>&1 || { cat $(BUILD)/final/check.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(BUILD)/final/check.log
+	    > $(BUILD)/final/check.log 2>&1 || status=1; \
+	openroad -no_splash -exit flow/check_clock_tree.tcl > $(BUILD)/final/check_clock_tree.log 2>&1 || status=1; \
+	for log in check check_clock_tree; do \
+	    grep -qE '^(FLOORPLAN|CLOCK TREE) CHECK ' $(BUILD)/final/$$log.log || cat $(BUILD)/final/$$log.log; \
+	    grep -E '^(PASS|FAIL)' $(BUILD)/final/$$log.log || true; \
+	done; \
+	test $$status -eq 0
 
 # Asynchronous set and clear pins reached only from their own clock domain;
 # RESET_NETLIST may name the placed or final netlist instead

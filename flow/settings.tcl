@@ -113,6 +113,19 @@ set check_channel_max   0.65
 set check_pin_tolerance 0.10
 
 # ===========================================================================
+# Clock tree check
+# ===========================================================================
+
+# Targets of the final layout at the slow corner without derate, in ns:
+# spread of the flip-flop arrivals, latest arrival at any sink, and the
+# window of each macro clock pin's lead over its read-data flip-flops
+set check_clock_targets {
+    clk_core {skew 0.45  insertion 2.50  advance {0.15 0.80}}
+    clk_link {skew 0.06  insertion 0.70  advance {}}
+    clk_ring {skew 0.06  insertion 0.90  advance {}}
+}
+
+# ===========================================================================
 # Options of the layout tool
 # ===========================================================================
 
