@@ -424,6 +424,13 @@ check-final: $(BUILD)/final/6_final.odb
 	done; \
 	test $$status -eq 0
 
+# The clock-tree check must fail on copies of the final layout with one
+# macro's clock pins moved down to a leaf and with a leaf buffer swapped
+# for a delay cell, and without parasitics
+.PHONY: check-final-clock-fault
+check-final-clock-fault: $(BUILD)/final/6_final.odb
+	openroad -no_splash -exit tests/clocks/tree_faults.tcl
+
 # Asynchronous set and clear pins reached only from their own clock domain;
 # RESET_NETLIST may name the placed or final netlist instead
 .PHONY: reset-domains reset-domains-fault
@@ -631,9 +638,9 @@ early: $(BUILD)/place/3_place.odb
 # Every level from the sources to GDS, the whole sign-off run, the hand-off
 # views and the own checks; run outside CI
 SIGNOFF_CORES ?= 10
-OWN_CHECKS := views check-floorplan check-final scan-shift scan-shift-final scan-shift-final-fault \
-              xcheck reset-domains reset-domains-fault stream-compare stream-compare-fault lanes sky130 \
-              reset-timed reset-timed-fault
+OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shift scan-shift-final \
+              scan-shift-final-fault xcheck reset-domains reset-domains-fault stream-compare \
+              stream-compare-fault lanes sky130 reset-timed reset-timed-fault
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
               check-views-abstract check-views-abstract-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function
