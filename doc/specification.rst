@@ -1040,6 +1040,124 @@ the synchronizer, and they have no hold check. The slack of ``scan_in`` is that
 of ``shift`` (setup at the slow corner, hold at the fast one), because the
 functional mode holds it at 0.
 
+10.4 Clock trees
+----------------
+
+Each clock has one tree from its port. ``clk_core`` and ``clk_link`` enter at
+the inner corner of the notch, and ``clk_ring`` on the left edge (section 9.4).
+The clock-tree stage clocks every macro ahead of the flip-flops around it by
+hanging its clock pins two buffer levels above their leaves, for the read path
+and the macro input hold of section 10.1. In ``shift`` the same trees carry
+the tester's clocks and ``scan_en`` holds every clock gate open. The shift
+mode thus has no tree of its own. Its arrivals equal those of ``func``, because
+they depend neither on the period nor on the enables of the gates. The macro
+advance matters in ``func`` only, since ``test_mode`` holds the SRAMs disabled
+during the shift.
+
+The arrival at a sink is the rising-edge arrival at its clock pin at the slow
+corner, with the extracted parasitics and the driving cell of the clock port,
+and without the 5% derate, which the budgets carry separately. The targets
+bound three measures:
+
+- The flip-flop skew of a clock is the spread of the arrivals over all its
+  flip-flops, clock gates and macros left out.
+- The macro advance of a macro clock pin is the mean arrival of the
+  flip-flops that take the macro's read data, less the arrival at the pin.
+- The insertion delay of a clock is the latest arrival at any of its sinks.
+
+The targets and the figures of the final layout of run clocks-01 are given in
+the following table.
+
+============  ===============  ===============  =============================================
+Clock         Measure          Target           Run clocks-01
+============  ===============  ===============  =============================================
+``clk_core``  Flip-flop skew   0.45 ns at most  0.398 ns (1.878 to 2.276 ns, 7,789 flip-flops)
+``clk_core``  Macro advance    0.15 to 0.80 ns  0.278 to 0.495 ns (18 macro clock pins)
+``clk_core``  Insertion delay  2.50 ns at most  2.276 ns
+``clk_link``  Flip-flop skew   0.06 ns at most  0.022 ns (101 flip-flops)
+``clk_link``  Insertion delay  0.70 ns at most  0.575 ns
+``clk_ring``  Flip-flop skew   0.06 ns at most  0.024 ns (100 flip-flops)
+``clk_ring``  Insertion delay  0.90 ns at most  0.784 ns
+============  ===============  ===============  =============================================
+
+The advance is bounded on both sides. It adds to the 1.42 to 1.62 ns that the
+read path leaves for wire and clock skew (section 10.1). It also takes the same
+time off the delay that each macro input needs for its hold of up to 1.38 ns
+at the slow corner, against a flip-flop clock-to-output of about 0.36 ns. The
+hold buffers of the clock-tree stage were sized with the advance in place, and
+an input loses hold slack as its macro's advance shrinks. The least hold slack
+into a macro at the slow corner is 0.221 ns, at a data input of the odd line
+buffer, whose macro leads by 0.348 ns (run clocks-01). At the lower bound of
+0.15 ns that input still holds, by about 20 ps. The bound is also about one
+buffer level of the built tree at the slow corner (0.14 to 0.25 ns), and a
+macro that has lost its advance falls below it.
+
+The paths into the macros lose setup slack one for one with the advance. Their
+budget at the slow corner is given in the following table, for a stage of
+section 10.2 that ends at a macro input.
+
+===============================  ===============
+Item                             Time
+===============================  ===============
+Clock period                     10.00 ns
+Setup uncertainty                0.30 ns
+Macro input setup                up to 1.00 ns
+Flip-flop clock-to-output        about 0.40 ns
+Logic of one stage               about 6.00 ns
+Late derate of 5%                0.32 ns
+Left for wire and macro advance  about 1.98 ns
+===============================  ===============
+
+The upper bound of 0.80 ns leaves about 1.2 ns of that for the wire. On the
+layout of run clocks-01, the worst path into a macro (the add into the write
+data of bank 0) has 1.674 ns of setup slack with its macro 0.319 ns ahead, and
+the worst read path has 1.647 ns with its macro 0.282 ns ahead (bank 1).
+
+The flip-flop skew of ``clk_core`` comes out of the setup margin of every path
+between its flip-flops, and the hold repair covers it at the fast corner. A
+stage of section 10.2 leaves about 2.8 ns of the period for wire and skew
+(10.00 ns less 0.30 ns of uncertainty, 0.60 ns of clock-to-output and setup,
+6.00 ns of logic and 0.33 ns of derate), and the target of 0.45 ns takes a
+sixth of it. The worst ``clk_core`` setup path of the finish stage starts on
+the latest leaf of the tree, in the predictor, where a later tail costs that
+path its slack directly.
+
+The 5% derate applies to the clock paths as well. On the part of the launch
+and capture paths that two sinks do not share, it can cost up to 10% of the
+insertion delay, 0.25 ns at the bound of 2.50 ns for ``clk_core``. The timing
+models give the chip the insertion delay of each clock pin (the integration
+notes, section 9), and the chip balances its own tree to it. Each insertion
+target therefore lies only 0.12 to 0.22 ns above the built tree. The link and
+ring flip-flops are port registers or sit next to them. Their port budgets
+count from the mean arrival at the port registers (section 10.3), and the
+distance of a register from that mean comes out of its port budget and hold
+margin. Those trees, of
+about 100 flip-flops each, are therefore held to 0.06 ns of skew, about the
+hold uncertainty of 0.05 ns.
+
+Every target keeps a margin over the built trees but fails a tree that
+drifts. A macro whose clock pins hang on the leaf of its own read-data
+flip-flops leads by 0.012 ns, and a leaf buffer replaced by a delay cell at
+the latest flip-flop takes the ``clk_core`` skew to 0.942 ns and the insertion
+to 2.820 ns (run clocks-01). A leaf buffer one drive strength weaker
+(``sg13g2_buf_1`` for ``sg13g2_buf_4``) at the same flip-flop moves the skew
+by only 0.047 ns, to 0.444 ns, and passes.
+
+The final-layout check (``make check-final``) measures the targets on the
+final layout in ``func``, with the slow libraries and the parasitics that the
+finish stage extracts for the slow corner. It fails on a missed target and on
+any clock, sink or tree net that it cannot measure, and it reads the targets
+from the clock-tree check section of the layout settings. The latency report
+of the finish stage gives ``clk_core`` a skew of 1.033 ns at the slow corner
+(1.356 to 2.389 ns). That figure counts the macros, which lead on purpose, and
+applies the derate to both ends. It is not held to a target.
+
+The targets bound the slow corner only. At the fast corner the same trees give
+``clk_core`` 0.171 ns of flip-flop skew, an advance of 0.111 to 0.195 ns and
+0.907 ns of insertion delay, ``clk_link`` 0.004 ns of skew and 0.225 ns of
+insertion delay, and ``clk_ring`` 0.019 ns and 0.341 ns (run clocks-01). Hold
+at the fast corner is judged by the sign-off timing.
+
 11. Throughput
 ==============
 

@@ -31,6 +31,7 @@ sky130-01   0fe5ba9  sky130      n/a               n/a         n/a        n/a   
 pins-01     eb80094  final       +1.627 ns         0           +0.056 ns  0         0      877,957 um2, 52.2%
 fill-01     7b34479  fill        +1.733 ns         0           +0.082 ns  0         0      880,416 um2, 52.2%
 signoff-05  f974cbe  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
+clocks-01   63c100c  final       n/a               n/a         n/a        n/a       n/a    877,903 um2, 52.2%
 ==========  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -41,4 +42,5 @@ runs/signoff.csv holds the figures recorded on the layout of run signoff-05,
 after the fill, the written pin order and the change to the kit's Liberty
 (signoff-04 had recorded them after the RTL change of design review items
 DR-12 and DR-13). Runs abstract-trial-01 and abstract-trial-02 check the
-hand-off abstract, not the block, and have no row.
+hand-off abstract, not the block, and have no row. Run clocks-01 measured
+the clock trees of the final layout and gives no timing of its own.
