@@ -445,11 +445,26 @@ equiv: $(BUILD)/place/3_place.odb
 	$(call EQUIVALENCE_PROOF,$(BUILD)/place/3_place.v,$(BUILD)/synth/hints,$(BUILD)/equiv)
 	tail -n 1 $(BUILD)/equiv/run.log
 
-# The floorplan check on the final layout, fill and tree buffers included
+# The floorplan check on the final layout, fill and tree buffers included,
+# and the clock trees against their targets with the slow parasitics. Both
+# run, and a log without its verdict line is shown in full.
 check-final: $(BUILD)/final/6_final.odb
+	status=0; \
 	CHECK_DEF=$(BUILD)/final/6_final.def openroad -no_splash -exit flow/check_floorplan.tcl \
-	    > $(BUILD)/final/check.log 2>&1 || { cat $(BUILD)/final/check.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(BUILD)/final/check.log
+	    > $(BUILD)/final/check.log 2>&1 || status=1; \
+	openroad -no_splash -exit flow/check_clock_tree.tcl > $(BUILD)/final/check_clock_tree.log 2>&1 || status=1; \
+	for log in check check_clock_tree; do \
+	    grep -qE '^(FLOORPLAN|CLOCK TREE) CHECK ' $(BUILD)/final/$$log.log || cat $(BUILD)/final/$$log.log; \
+	    grep -E '^(PASS|FAIL)' $(BUILD)/final/$$log.log || true; \
+	done; \
+	test $$status -eq 0
+
+# The clock-tree check must fail on copies of the final layout with one
+# macro's clock pins moved down to a leaf and with a leaf buffer swapped
+# for a delay cell, and without parasitics
+.PHONY: check-final-clock-fault
+check-final-clock-fault: $(BUILD)/final/6_final.odb
+	openroad -no_splash -exit tests/clocks/tree_faults.tcl
 
 # Asynchronous set and clear pins reached only from their own clock domain;
 # RESET_NETLIST may name the placed or final netlist instead
@@ -669,9 +684,9 @@ early: $(BUILD)/place/3_place.odb
 # Every level from the sources to GDS, the whole sign-off run, the hand-off
 # views and the own checks; run outside CI
 SIGNOFF_CORES ?= 10
-OWN_CHECKS := views check-floorplan check-final scan-shift scan-shift-final scan-shift-final-fault \
-              xcheck reset-domains reset-domains-fault stream-compare stream-compare-fault lanes sky130 \
-              reset-timed reset-timed-fault
+OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shift scan-shift-final \
+              scan-shift-final-fault xcheck reset-domains reset-domains-fault stream-compare \
+              stream-compare-fault lanes sky130 reset-timed reset-timed-fault
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
               check-views-abstract check-views-abstract-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
