@@ -155,15 +155,14 @@ reason = "Bits 63:61 of a beat are reserved and ignored. Bits 60:59 carry the su
 # Decks
 # ===========================================================================
 
-# The kit's extra DRC rules run on one core each and took over 80 minutes on
-# this 7.2 mm2 die without finishing; a release of over 10,000 cells leaves
-# them out as well. The main rules run in full.
-# The density rules stay out (run fill-01). With the fill every global limit
-# is met over the L, but TopMetal2 is the chip's and stays empty, seven Metal5
-# windows over the macros of the right arm and the right end of the upper arm
-# reach 13.6 to 24.9% against 25%, since the macros get no fill, and the deck
-# flags every window that overlaps the notch on Activ and Metal1 to Metal5,
-# although its own coverage figure for the part in the L meets the limit.
+# The kit's extra DRC rules run on one core for about three hours on this
+# 7.2 mm2 die, and a release of over 10,000 cells leaves them out as well.
+# They run in a configuration of their own (make drc-extra). The main rules
+# run in full.
+# The density rules stay out. With the fill every global limit and every
+# Metal5 window is met over the L, but TopMetal2 is the chip's and stays
+# empty, and the deck flags every window that overlaps the notch, although
+# its own coverage figure for the part in the L meets the limit.
 [decks]
 extra_rules = false
 density     = false
