@@ -198,3 +198,58 @@ that covers its fix.
 |       |                                          |          | over 10,000 cells leaves these     |                          |
 |       |                                          |          | rules out.                         |                          |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------+
+
+4. Review of release 1.0
+========================
+
+Release 1.0 was read again as the chip team that receives it would read it:
+the README, the documents, constraints, flow scripts, sign-off configuration
+and run records, the layout picture, and the finish and clock-tree reports of
+a rebuild from a clean checkout. Items R-11 to R-16 come from that reading and
+make up release 1.1. The RTL and the routed database stay as they were. Each
+item is given in the following table with the test or run that covers its
+fix.
+
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| Item  | Failing case                             | Severity | Fix                                | Covered by               |
++=======+==========================================+==========+====================================+==========================+
+| R-11  | The kit's extra rules fail on the filled | High     | The iterations of the fill         | ``make drc-extra`` on    |
+|       | GDS of release 1.0 at 20 places          |          | generator each choose an origin of | the GDS of run           |
+|       | (M2Fil.b 9, M4Fil.b 7, M5Fil.b 4). Two   |          | their own and placed boxes 0.035   | signoff-06               |
+|       | fill boxes stand 0.035 to 0.405 um       |          | to 0.405 um apart. The fill stage  |                          |
+|       | apart, against 0.42 um. The chip's own   |          | now keeps a box only where it      |                          |
+|       | full-deck DRC would flag them, where it  |          | stands the fill step from every    |                          |
+|       | cannot edit the block.                   |          | box kept before it (specification, |                          |
+|       |                                          |          | section 9.6).                      |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| R-12  | Six 800 um windows of Metal5 over the    | Medium   | The SRAMs obstruct Metal1 to       | ``make density`` on the  |
+|       | macros reach 13.7 to 24.95% against 25%  |          | Metal4 only and hold no Metal5 and | GDS of run signoff-06    |
+|       | (M5Fil.h, run signoff-05). The macros    |          | no fill exclusion, so the fill     |                          |
+|       | hold no Metal5, but nothing forbids fill |          | stage fills Metal5 over them,      |                          |
+|       | over them.                               |          | with the rule's space to the grid  |                          |
+|       |                                          |          | straps.                            |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| R-13  | The ECO stage removes the decap cells    | Medium   | Only fill cells are taken out and  | Run eco-01, ``make eco`` |
+|       | with the fill cells and puts back fill   |          | put back, placed cells stay locked | and ``make eco-fault``   |
+|       | cells only. It never ran.                |          | through the edits, and a round     | in ``make signoff``      |
+|       |                                          |          | without edits must equal the final |                          |
+|       |                                          |          | database in cells, places, nets,   |                          |
+|       |                                          |          | router markers and slacks.         |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| R-14  | The clock trees have no targets. The     | Medium   | Targets per clock for flip-flop    | Run clocks-01,           |
+|       | macro advance of two buffer levels is    |          | skew, macro advance and insertion  | ``make check-final`` and |
+|       | written only in a script comment, and    |          | delay are derived in the           | ``make check-final-      |
+|       | nothing fails if the tree drifts.        |          | specification, section 10.4, and   | clock-fault``            |
+|       |                                          |          | the final-layout check holds the   |                          |
+|       |                                          |          | layout to them.                    |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| R-15  | At README size the filled GDS shows fill | Low      | The final stage draws the final    | Run signoff-06           |
+|       | and grid only.                           |          | layout without signal wires and    |                          |
+|       |                                          |          | lower layers, for the README. The  |                          |
+|       |                                          |          | fill picture stays in the run      |                          |
+|       |                                          |          | record.                            |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+
+| R-16  | The README and release notes name the    | Low      | Each release is named by its       | README, release notes    |
+|       | release by a tag, which a fresh checkout |          | commit.                            |                          |
+|       | of main does not carry.                  |          |                                    |                          |
++-------+------------------------------------------+----------+------------------------------------+--------------------------+

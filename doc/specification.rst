@@ -1131,9 +1131,8 @@ target therefore lies only 0.12 to 0.22 ns above the built tree. The link and
 ring flip-flops are port registers or sit next to them. Their port budgets
 count from the mean arrival at the port registers (section 10.3), and the
 distance of a register from that mean comes out of its port budget and hold
-margin. Those trees, of
-about 100 flip-flops each, are therefore held to 0.06 ns of skew, about the
-hold uncertainty of 0.05 ns.
+margin. Those trees, of about 100 flip-flops each, are therefore held to
+0.06 ns of skew, about the hold uncertainty of 0.05 ns.
 
 Every target keeps a margin over the built trees but fails a tree that
 drifts. A macro whose clock pins hang on the leaf of its own read-data
