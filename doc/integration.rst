@@ -181,23 +181,27 @@ only on TopMetal2, and reaches the signal pins from outside the L.
 The block carries its own fill, since the chip cannot place fill under its
 obstructions. Decap cells take the free row space, and the GDS holds fill
 boxes on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (datatype 22) inside
-the L and out of the macros, with the L as its boundary (prBoundary). The
-specification, section 9.6, gives the boxes and spaces. TopMetal2 holds
-nothing of the block, and its fill and density are the chip's.
+the L, with the L as its boundary (prBoundary). Metal5 fill also covers the
+SRAMs, whose layout holds no Metal5. The specification, section 9.6, gives
+the boxes and spaces. TopMetal2 holds nothing of the block, and its fill and
+density are the chip's.
 
-Over the L every global density limit of the PDK is met on the layers that
-the block owns. Two kinds of 800 um window fall short and remain for the chip
-to judge in its own density run. The Metal5 windows over the turned view
-buffers of banks 2 and 3 and the right end of the upper arm reach 13.6 to
-24.9% against 25%, because the macros carry no Metal5 and get no fill. The
-windows that overlap the notch count the notch as empty, and the chip's
-serializer there adds to them. The figures are those of run fill-01.
+Over the L every global density limit of the PDK and every 800 um window is
+met on the layers that the block owns (run signoff-06). The PDK's density
+deck still flags the windows that overlap the notch, because it selects them
+by their coverage of the whole window, although its own figure for their
+part in the L lies between 37.6 and 56.5%. The chip's serializer in the notch
+adds to them. The fill meets the PDK's extra rules as well (``make
+drc-extra``, run signoff-06).
 
 The fill boxes exist in the GDS only. The sign-off extraction, the hand-off
 parasitics and the timing models do not see them. Timed with every wire
 capacitance 10% and 30% higher, which bounds the fill's coupling estimated
 from the GDS, the slow-corner setup slack fell by 0.124 ns and 0.404 ns and
-hold improved (run fill-01).
+hold improved (run fill-01). The Metal5 fill over the SRAMs came later. It
+adds coupling only to the wires above the macros, on Metal5 and TopMetal1, and
+the 30% bound already scales those as it scales every wire, so the estimate
+was not run again.
 
 5. Clocks and port budgets
 ==========================

@@ -6,15 +6,15 @@
 Whitewater-TFA release notes
 ===============================
 
-1. Release 1.0
+2. Release 1.0
 ==============
 
-Release 1.0 (tag ``v1.0``) hands the tile frame aggregator ``tfa`` to chip
+Release 1.0, commit 3682309, hands the tile frame aggregator ``tfa`` to chip
 integration as a routed and filled hard macro on IHP SG13G2 at 100 MHz, with
 its hand-off views and the sky130 reference netlist. The RTL is the one frozen
 at commit b9a6904, with two coder lanes. The release was signed off by run
 signoff-05, made from a clean checkout of commit f974cbe with an empty build
-folder. The tagged commit adds to it only documents and run records, and no
+folder. Commit 3682309 adds to it only documents and run records, and no
 file that the build reads.
 
 The run was one command::
@@ -27,8 +27,8 @@ views (``make views``), passed every own check, and ended with the whole
 sign-off run under the release bars: SIGNOFF PASS. The run record gives the
 report lines.
 
-2. Contents
-===========
+2.1 Contents
+------------
 
 The views that ``make views`` writes into ``build/tfa/views/`` are given in
 the following table, with their sizes in run signoff-05. The integration
@@ -56,8 +56,8 @@ File                               Size (bytes)  Content
 The written pin order is ``constraints/pin_order.csv``. None of the views is
 kept in the repository, and each is rebuilt from the committed files.
 
-3. Sign-off figures
-===================
+2.2 Sign-off figures
+--------------------
 
 The main figures of run signoff-05 are given in the following table against
 those of run signoff-04, the previous sign-off.
@@ -91,8 +91,8 @@ older copy. That change alone cost 0.23 ns of setup slack and 0.03 ns of hold
 slack on the layout of run signoff-04. The written pin order, with its longer
 readout wires, and the new placement account for the rest.
 
-4. Changes since run signoff-04
-===============================
+2.3 Changes since run signoff-04
+--------------------------------
 
 - The block carries decap cells and fill on Activ, GatPoly, Metal1 to Metal5
   and TopMetal1, with the L as its boundary (specification, section 9.6).
@@ -110,8 +110,8 @@ readout wires, and the new placement account for the rest.
   delays at four clock phases.
 - Sign-off reads the kit's standard-cell Liberty.
 
-5. Known limitations
-====================
+2.4 Known limitations
+---------------------
 
 - Six Metal5 density windows over the macros of the right arm and one over
   the upper arm reach 13.7 to 24.95% against 25%. TopMetal2 holds nothing of

@@ -897,12 +897,14 @@ a device layer of the GDS must not overlap a cell.
 The fill stage then adds boxes on the filler datatype (22) to the top cell of
 the GDS and writes the L as its boundary (prBoundary, 189/0), so that density
 counts over the block and not over the notch. Sizes, spaces and limits are
-read from the rule file of the PDK at run time. Every box lies inside the L,
-out of every macro, and keeps the rule's space to the edge of the L and to the
-drawn shapes. Activ and GatPoly fill also stays out of every cell, fill and
-decap cells included. Each layer is filled with the largest box that the
-rules allow first and the PDK's own box size in what is left, as given in the
-following table.
+read from the rule file of the PDK at run time. Every box lies inside the L
+and keeps the rule's space to the edge of the L and to the drawn shapes.
+Activ, GatPoly and Metal1 to Metal4 fill stays out of every macro, and Activ
+and GatPoly fill also out of every cell, fill and decap cells included. The
+SRAMs obstruct Metal1 to Metal4 only and contain no Metal5 and no fill
+exclusion, so Metal5 is filled over them as well. Each layer is filled with
+the largest box that the rules allow first and the PDK's own box size in what
+is left, as given in the following table.
 
 ==============  =====================  ==============================================  ========
 Layer           Boxes                  Space to cells and drawn shapes                 Between
@@ -910,12 +912,20 @@ Layer           Boxes                  Space to cells and drawn shapes          
 Activ           5 × 5, then 3.4 × 3.4  1.5 um to cell layout boxes, macros and edge    1.6 um
 GatPoly         5.0 × 1.4 um           1.1 um to cell layout boxes, macros, edge and   0.8 um
                                        Activ fill
-Metal1 to 5     5 × 5, then 5 × 2 um   0.42 um to metal, pins, macros and edge         1.2 um
+Metal1 to 4     5 × 5, then 5 × 2 um   0.42 um to metal, pins, macros and edge         1.2 um
+Metal5          5 × 5, then 5 × 2 um   0.42 um to metal, pins and edge                 1.2 um
 TopMetal1       10 × 10, then 5 × 10   3.0 um to metal, pins, macros and edge          3.0 um
 ==============  =====================  ==============================================  ========
 
 The layout box of a cell holds its wells and implants, so the spaces to it
 cover every space rule of the fill to the layers of the cell.
+
+The fill is placed in tiles of 100 um, each filled in passes whose pattern
+origins differ, and boxes of two passes came as close as 0.035 um, against
+the 0.42 um of the PDK's fill space rules (M1Fil.b to M5Fil.b). Every box
+that stands closer than the space of the table to a box placed before it is
+therefore dropped. This takes 460 of about 357,500 boxes, all on Metal1 to
+Metal5.
 
 The densities of run fill-01 are given in the following table, over the L
 and, for comparison, over its bounding box, which the density rules would
