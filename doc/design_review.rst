@@ -206,9 +206,9 @@ Release 1.0 was read again as the chip team that receives it would read it:
 the README, the documents, constraints, flow scripts, sign-off configuration
 and run records, the layout picture, and the finish and clock-tree reports of
 a rebuild from a clean checkout. Items R-11 to R-16 come from that reading and
-make up release 1.1. The RTL and the routed database stay as they were. Each
-item is given in the following table with the test or run that covers its
-fix.
+make up release 1.1, and R-11 closes what R-10 left open. The RTL and the
+routed database stay as they were. Each item is given in the following table
+with the test or run that covers its fix.
 
 +-------+------------------------------------------+----------+------------------------------------+--------------------------+
 | Item  | Failing case                             | Severity | Fix                                | Covered by               |

@@ -6,6 +6,75 @@
 Whitewater-TFA release notes
 ===============================
 
+1. Release 1.1
+==============
+
+Release 1.1 hands the same routed block as release 1.0 to chip integration,
+with a corrected fill, an ECO stage that keeps the layout and clock trees
+held to written targets. The RTL and the routed database are those of
+release 1.0. The release was signed off by run signoff-06, made from a clean
+checkout of commit 21c94c2 with an empty build folder by the same command as
+release 1.0::
+
+    make clean
+    make signoff SIGNOFF_FLAGS=--release
+
+It gave SIGNOFF PASS with every own check passed. The sign-off DRC with the
+PDK's extra rules (``make drc-extra``) ran on the same GDS and found no
+marker. The release commit adds to commit 21c94c2 only documents and run
+records.
+
+1.1 Changes since release 1.0
+-----------------------------
+
+- The fill keeps the PDK's fill space between its own boxes. Release 1.0
+  broke M2Fil.b, M4Fil.b and M5Fil.b of the extra rules at 20 places, where
+  boxes of two fill passes stood 0.035 to 0.405 um apart.
+- Metal5 is filled over the SRAMs, whose layout holds no Metal5. Every
+  800 um Metal5 window over the L now meets 25%, where six over the macros
+  reached 13.7 to 24.95%.
+- The GDS is written without time stamps, so two builds of one commit give
+  the same file.
+- The ECO stage takes out and puts back fill cells only, keeps the decap
+  cells, and fails a round without edits that changes the layout. It runs in
+  ``make signoff``.
+- The clock trees have targets for flip-flop skew, macro advance and
+  insertion delay (specification, section 10.4), and the final-layout check
+  holds the layout to them.
+- The README shows the final layout without fill, and each release is named
+  by its commit.
+
+1.2 Contents and figures
+------------------------
+
+The hand-off views are those of release 1.0 (section 2.1) but for the GDS,
+which grew to 108,017,998 bytes with the Metal5 fill. Timing, power, IR drop,
+cell counts and area are those of run signoff-05 to the last digit, since
+the routed database did not change. The figures that changed are given in
+the following table.
+
+==============================  ===============  ================
+Figure                          Release 1.0      Release 1.1
+==============================  ===============  ================
+DRC, PDK's extra rules          20 markers       0 markers
+Metal5 density over the L       35.36%           50.73%
+Metal5 windows below 25%        6                0
+Fill boxes                      313,602          357,503
+``clk_core`` flip-flop skew     not bounded      0.398 ns (0.45)
+``clk_core`` macro advance      not bounded      0.278 to 0.495 ns
+``clk_core`` insertion delay    not bounded      2.276 ns (2.50)
+==============================  ===============  ================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 2.4) stand, but for the Metal5
+windows and the extra rules, which release 1.1 meets. The density deck still
+flags the windows that overlap the notch and TopMetal2, which is the chip's.
+The clock-tree targets bound the slow corner only. The ECO stage has run
+without edits and once as a trial with hold repair, which found no free row
+space beyond the fill gaps.
+
 2. Release 1.0
 ==============
 

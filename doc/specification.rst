@@ -927,32 +927,33 @@ that stands closer than the space of the table to a box placed before it is
 therefore dropped. This takes 460 of about 357,500 boxes, all on Metal1 to
 Metal5.
 
-The densities of run fill-01 are given in the following table, over the L
-and, for comparison, over its bounding box, which the density rules would
-take without the boundary shape. The window column is the lowest coverage of
+The densities of the filled GDS of run signoff-06 are given in the following
+table, over the L and, for comparison, over its bounding box, which the
+density rules would take without the boundary shape. The figures over the L
+are those of the PDK's density deck. The box and window figures are those of
+the fill stage's own report, whose window column is the lowest coverage of
 the 800 um windows that the rules step by 400 um, counted over the part of
-each window that lies in the L.
+each window that lies in the L. The column before fill is that of run
+fill-01.
 
 ==========  ==========  ==============  =============  ===========  ===============
 Layer       Limit       Before, over L  After, over L  After, box   Lowest window
 ==========  ==========  ==============  =============  ===========  ===============
-Activ       35 to 55%   30.2%           40.2%          33.8%        38.9% (25%)
-GatPoly     15%         19.7%           26.7%          22.4%
-Metal1      35 to 60%   25.0%           40.7%          34.2%        38.0% (25%)
-Metal2      35 to 60%   18.4%           40.6%          34.1%        26.1% (25%)
-Metal3      35 to 60%   21.4%           42.2%          35.4%        27.4% (25%)
-Metal4      35 to 60%   21.8%           47.4%          39.8%        36.9% (25%)
-Metal5      35 to 60%   9.7%            36.1%          30.4%        13.5% (25%)
-TopMetal1   25 to 70%   11.5%           34.1%          28.6%
+Activ       35 to 55%   30.2%           40.24%         33.8%        38.9% (25%)
+GatPoly     15%         19.7%           26.70%         22.4%
+Metal1      35 to 60%   25.0%           40.72%         34.2%        38.3% (25%)
+Metal2      35 to 60%   18.4%           40.44%         34.0%        27.1% (25%)
+Metal3      35 to 60%   21.4%           41.64%         35.0%        28.4% (25%)
+Metal4      35 to 60%   21.8%           45.73%         39.6%        36.2% (25%)
+Metal5      35 to 60%   9.7%            50.73%         42.6%        41.4% (25%)
+TopMetal1   25 to 70%   11.5%           34.07%         28.6%
 ==========  ==========  ==============  =============  ===========  ===============
 
-Every global limit is met over the L, as the kit's density deck confirms
-(run fill-01). The Metal5 windows over the right arm miss their 25%, because
-the turned view-buffer macros of banks 2 and 3 fill most of them and carry no
-Metal5 of their own, and the macros get no fill. TopMetal2 has no fill, so
-its global minimum is left to the chip. The deck also flags the windows that
-overlap the notch, since it selects them by their coverage of the whole
-window, although their part in the L meets the limit.
+Every global limit and every window is met over the L. TopMetal2 has no fill,
+so its global minimum is left to the chip. The deck also flags the windows
+that overlap the notch, since it selects them by their coverage of the whole
+window, although its own figure for their part in the L meets the limit
+(37.6 to 56.5%, run signoff-06).
 
 10. Timing budget
 =================

@@ -33,16 +33,19 @@ fill-01     7b34479  fill        +1.733 ns         0           +0.082 ns  0     
 signoff-05  f974cbe  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
 eco-01      f1e2f60  ECO         +1.228 ns (flow)  0           +0.049 ns  n/a       0      877,903 um2, 52.2%
 clocks-01   63c100c  final       n/a               n/a         n/a        n/a       n/a    877,903 um2, 52.2%
+signoff-06  21c94c2  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
 ==========  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
 pins, left to the clock-tree stage. From the routed runs on, hold is the
 sign-off command's at the fast corner, overflow counts global-route edges
-short of tracks, and DRC counts the router's and the kit deck's markers.
-runs/signoff.csv holds the figures recorded on the layout of run signoff-05,
-after the fill, the written pin order and the change to the kit's Liberty
-(signoff-04 had recorded them after the RTL change of design review items
-DR-12 and DR-13). Run eco-01 gives the ECO stage's own timing of the
+short of tracks, and DRC counts the router's and the kit deck's markers,
+for run signoff-06 with the kit's extra rules too. runs/signoff.csv holds
+the figures recorded on the layout of run signoff-05, after the fill, the
+written pin order and the change to the kit's Liberty (signoff-04 had
+recorded them after the RTL change of design review items DR-12 and DR-13).
+Run signoff-06 has the same routed database and compared its figures with
+that file. Run eco-01 gives the ECO stage's own timing of the
 layout tool, hold at the fast corner, and the router's markers. Run
 clocks-01 measured the clock trees of the final layout and gives no timing
 of its own. Runs abstract-trial-01 and abstract-trial-02 check the hand-off
