@@ -9,9 +9,9 @@ Whitewater-TFA release notes
 1. Release 1.1
 ==============
 
-Release 1.1 hands the same routed block as release 1.0 to chip integration,
-with a corrected fill, an ECO stage that keeps the layout and clock trees
-held to written targets. The RTL and the routed database are those of
+Release 1.1, commit e904684, hands the same routed block as release 1.0 to
+chip integration, with a corrected fill, an ECO stage that keeps the layout
+and clock trees held to written targets. The RTL and the routed database are those of
 release 1.0. The release was signed off by run signoff-06, made from a clean
 checkout of commit 21c94c2 with an empty build folder by the same command as
 release 1.0::
