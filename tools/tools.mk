@@ -72,3 +72,8 @@ EQUIVALENCE_PROOF = tools/equiv.sh $(1) $(2) $(3) $(LANES) $(THREADS)
 # $(call MUTANT_PROOF,MODULE,PATCH,OUT,CLOCK,RESET): a mutated copy of one
 # module proved equal to it from a reset
 MUTANT_PROOF     = tools/prove_mutant.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
+
+# -------------------------------------------------------------------- ECO --
+# $(call ECO_COMPARE,GOLDEN,CANDIDATE,OUT,OPTIONS): registers whose next
+# state differs between two netlists, by equivalence register by register
+ECO_COMPARE      = $(PYTHON) tools/eco_compare.py $(1) $(2) $(3) --threads $(THREADS) $(4)
