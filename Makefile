@@ -699,6 +699,7 @@ signoff: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
 	$(MAKE) --no-print-directory reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
 	$(MAKE) --no-print-directory power-sources
 	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa
+	$(MAKE) --no-print-directory eco-signoff
 
 # The sky130 reference is synthesized only, so the groups that judge a layout
 # do not apply to it. CI runs its quick groups. The bench, coverage and mutants
@@ -714,7 +715,7 @@ sky130-function: build/tfa_sky130/synth/tfa.v
 # Every step runs, and the last line counts them
 CI_STEPS := model function bench-all synth reset-domains reset-domains-fault place check-floorplan \
             check-floorplan-fault check-floorplan-order-fault equiv early scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130 \
-            mutant-proofs mutant-proofs-fault
+            mutant-proofs mutant-proofs-fault eco-function
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -729,4 +730,8 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/tfa build/tfa_sky130 build/stamps build/sim
+	rm -rf build/tfa build/tfa_sky130 build/stamps build/sim build/eco
+
+# ----------------------------------------------------------------- change 1 --
+# The copy that the ECO builds has no eco/ folder
+-include eco/change1.mk eco/mutants.mk

@@ -40,6 +40,9 @@ set fast_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.l
                     $kit_dir/sg13g2_sram/lib/${line_buffer}_fast_1p32V_m55C.lib]
 
 set shift_sdc $root_dir/constraints/shift.sdc
+if {[info exists ::env(TFA_SHIFT_SDC)]} {
+    set shift_sdc $::env(TFA_SHIFT_SDC)
+}
 
 # Functional and shift mode, each at the slow and the fast corner. The
 # final database is timed on the parasitics that the finish stage extracted

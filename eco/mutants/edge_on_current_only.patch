@@ -1,0 +1,12 @@
+# deliberate test bug: EDGE inverts the current sample but not the previous one
+--- a/rtl/tfa_view_ctrl.sv
++++ b/rtl/tfa_view_ctrl.sv
+@@ -96,7 +96,7 @@
+   // With EDGE at 1 both samples are inverted, so a falling edge closes and
+   // a change of EDGE alone never makes an edge
+   assign trigger_now    = trigger_sync ^ cfg_trigger_edge;
+-  assign trigger_before = trigger_previous ^ cfg_trigger_edge;
++  assign trigger_before = trigger_previous;
+   assign trigger_edge   = trigger_armed & (trigger_warmup == 2'd3) & trigger_now & ~trigger_before;
+ 
+   // ---------------------------------------------------------------------------

@@ -1,0 +1,14 @@
+# deliberate test bug: EDGE taken as 1 by the edge detector
+--- a/rtl/tfa_view_ctrl.sv
++++ b/rtl/tfa_view_ctrl.sv
+@@ -95,8 +95,8 @@
+ 
+   // With EDGE at 1 both samples are inverted, so a falling edge closes and
+   // a change of EDGE alone never makes an edge
+-  assign trigger_now    = trigger_sync ^ cfg_trigger_edge;
+-  assign trigger_before = trigger_previous ^ cfg_trigger_edge;
++  assign trigger_now    = trigger_sync ^ 1'b1;
++  assign trigger_before = trigger_previous ^ 1'b1;
+   assign trigger_edge   = trigger_armed & (trigger_warmup == 2'd3) & trigger_now & ~trigger_before;
+ 
+   // ---------------------------------------------------------------------------
