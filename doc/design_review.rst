@@ -253,3 +253,101 @@ with the test or run that covers its fix.
 |       | release by a tag, which a fresh checkout |          | commit.                            |                          |
 |       | of main does not carry.                  |          |                                    |                          |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------+
+
+5. Review of change 1
+=====================
+
+The plan of change 1, the trigger edge select put into the routed layout of
+release 1.1 by an ECO, was reviewed in the same way. It was read against the
+requirements, the earlier findings, the interface, the register file, view
+control and the sign-off command's notes on the frozen comparison and
+equivalence. Items CH-1 to CH-5 come from that review and changed the plan
+before the work started. Items CH-6 to CH-10 were found during the work on
+the change. Each is given in the following table with the test or run that
+covers its fix. Run eco-change1-01 is the ECO run and run signoff-07 the
+sign-off run of release 1.2.
+
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| Item  | Failing case                           | Severity | Fix                                | Covered by                 |
++=======+========================================+==========+====================================+============================+
+| CH-1  | The edge term is combinational, so no  | High     | The patch list comes from a        | The compare's list in run  |
+|       | register of the edge detector changes  |          | register-by-register compare of    | eco-change1-01, ``make     |
+|       | its next state. The close and          |          | the synthesis of release 1.1 with  | eco-final-compare`` (the   |
+|       | lost-trigger registers, the view       |          | that of the changed copy, and the  | routed netlist differs     |
+|       | flags, the ``LOST`` counter and,       |          | edge select is inserted where the  | from release 1.1 in        |
+|       | through the accept enable, the four    |          | edge term enters those registers   | exactly those registers),  |
+|       | readout ready registers do. A patch of |          | (specification, sections 13.4 and  | and in run signoff-07 the  |
+|       | the listed cones alone leaves ``EDGE`` |          | 13.5).                             | ``equiv`` group with       |
+|       | unread, and a falling edge closes      |          |                                    | nothing unproved and the   |
+|       | nothing.                               |          |                                    | stream compare with        |
+|       |                                        |          |                                    | ``EDGE`` at 1 on the       |
+|       |                                        |          |                                    | routed netlist             |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-2  | The crossing constraints name only the | Medium   | The ``set_max_delay`` and the hold | Sign-off timing of the ECO |
+|       | ``MODULE_ID`` and ``K_INIT`` core      |          | false path from the held data also | in run signoff-07, with    |
+|       | copies, so the path from the held data |          | name the core copy of ``EDGE``, in | the changed constraints    |
+|       | to the core copy of ``EDGE`` is timed  |          | both modes, and the sign-off       |                            |
+|       | as a same-edge path. Hold fails by     |          | configuration of the ECO reads the |                            |
+|       | about 0.2 ns at the fast corner and    |          | changed constraints                |                            |
+|       | 0.5 ns at the slow one, or the repair  |          | (specification, section 13.4).     |                            |
+|       | puts delay cells on a crossing.        |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-3  | With the ring reset held across a core | Medium   | The detector also arms while the   | ``+test=edge_ring_held``,  |
+|       | release no configuration load          |          | core sees the ring's flush         | ``+test=edge_ring_reset``  |
+|       | completes, and the detector never      |          | request, when ``EDGE`` is at its   |                            |
+|       | arms. Every trigger is ignored and     |          | default on both sides. The         |                            |
+|       | counted nowhere, and no frame leaves,  |          | disarmed window is bounded from    |                            |
+|       | where release 1.1 closed views with    |          | the later release (specification,  |                            |
+|       | the defaults.                          |          | section 13.3).                     |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-4  | The frozen comparison counts logic     | Medium   | Decap cells are not listed as      | The frozen group of run    |
+|       | cells only, so a removed decap cell is |          | exceptions. Their removal is       | signoff-07, with only the  |
+|       | no change, and an exception that       |          | recorded by the cell counts of the | four new clock sinks       |
+|       | matches no change fails the check.     |          | ECO stage (specification, section  | excepted                   |
+|       |                                        |          | 13.6).                             |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-5  | New cells land where the router had    | Medium   | The nets rerouted and the slack    | Nets rerouted and slack    |
+|       | routed over decap cells, and the       |          | change of untouched endpoints are  | change of untouched        |
+|       | router also moves neighbouring wires   |          | recorded as measured figures, and  | endpoints in run           |
+|       | and clock trunks (83 nets rerouted for |          | the clock trees are held to their  | eco-change1-01, the        |
+|       | 29 buffers in a trial). Claims that    |          | targets (specification, sections   | clock-tree check of the    |
+|       | only the touched nets are rerouted and |          | 10.4 and 13.6).                    | ECO layout                 |
+|       | that slacks change by a few            |          |                                    |                            |
+|       | picoseconds cannot hold, and nothing   |          |                                    |                            |
+|       | checked them.                          |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-6  | A ring write of ``EDGE`` is made while | Low      | The case is specified. The write   | ``+test=edge_ring_reset``  |
+|       | the ring side still flushes after a    |          | takes effect at that load, like    |                            |
+|       | ring reset and before the core is out  |          | any write (specification, section  |                            |
+|       | of reset. The core arms under the      |          | 13.3).                             |                            |
+|       | default when it sees the ring's flush, |          |                                    |                            |
+|       | so edges before the load that follows  |          |                                    |                            |
+|       | are judged as rising edges.            |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-7  | The ``ring`` run of release 1.1 writes | Low      | The run takes 0x08 as its first    | ``+test=ring``             |
+|       | and reads 0x07 as an unmapped address, |          | unmapped address (specification,   |                            |
+|       | which is ``TRIG_CTRL`` from release    |          | section 12.2).                     |                            |
+|       | 1.2 on.                                |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-8  | The sign-off command allows at most    | Medium   | The five runs form an extra bench  | The extra bench of the     |
+|       | twelve bench runs, which release 1.1   |          | of the sign-off configuration of   | ECO's sign-off             |
+|       | takes, so the five runs of the new     |          | the ECO. Twenty hand-made mutants  | configuration, ``make      |
+|       | logic cannot join the bench. At a      |          | of the new logic, each caught by   | eco-mutants``              |
+|       | release an extra bench counts neither  |          | those runs, stand beside the       |                            |
+|       | for coverage nor for mutants.          |          | mutant draw (specification,        |                            |
+|       |                                        |          | section 12.2).                     |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-9  | The ECO stage read the constraints     | Medium   | The netlist patch reads the        | Run eco-change1-01,        |
+|       | before the new registers existed, so   |          | constraints again after its edits  | sign-off timing in run     |
+|       | the crossing exceptions missed the new |          | (specification, section 13.5).     | signoff-07                 |
+|       | core copy, and its own timing report   |          |                                    |                            |
+|       | showed a false hold miss of −0.57 ns.  |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| CH-10 | New instance names with brackets,      | Medium   | New instance names are escaped as  | ``make check-final`` on    |
+|       | written unescaped, differ from the     |          | the database holds them            | the ECO layout             |
+|       | names that the database holds. The     |          | (specification, section 13.5).     |                            |
+|       | extracted parasitics then lose the     |          |                                    |                            |
+|       | clock pin of ``config_hold[13]``, and  |          |                                    |                            |
+|       | the clock-tree check fails with "loads |          |                                    |                            |
+|       | missing".                              |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+

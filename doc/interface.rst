@@ -32,7 +32,7 @@ Port                            Dir  Width  Clock         Edge    Function
 ``ring_in_frame``               in   1      ``clk_ring``  left    Frame bit in
 ``ring_out_data``               out  8      ``clk_ring``  left    Ring byte out
 ``ring_out_frame``              out  1      ``clk_ring``  left    Frame bit out
-``angle_trigger``               in   1      asynchronous  left    Gantry angle trigger, rising edge closes the view
+``angle_trigger``               in   1      asynchronous  left    Gantry angle trigger, selected edge closes the view
 ``scan_en``                     in   1      none          left    Scan shift enable, 0 in ``func``
 ``test_mode``                   in   1      none          left    Test mode, 0 in ``func``
 ``scan_in``                     in   8      chain clock   left    Scan chain inputs (section 6)
@@ -110,7 +110,8 @@ reset.
 A close divides the beats between views at the ports. Beats accepted before
 ready falls for a close belong to the closing view, and beats accepted after
 ready rises again belong to the next. Ready falls a few core cycles after the
-trigger's rising edge, through the synchronizer and the edge detector.
+trigger edge that closes the view, through the synchronizer and the edge
+detector.
 
 4. Link port
 ============
@@ -191,8 +192,8 @@ Cycle  Input              Output
 -------------
 
 The registers are 8 bits wide and given in the following table. Unmapped
-addresses (0x07 to 0x7F) read 0 and ignore writes, and writes to read-only
-registers are ignored.
+addresses (0x08 to 0x7F, and 0x07 in release 1.1) read 0 and ignore writes,
+and writes to read-only registers are ignored.
 
 =======  =============  ======  =====  ==============================================================
 Address  Name           Access  Reset  Function
@@ -205,22 +206,27 @@ Address  Name           Access  Reset  Function
 0x04     ``LATE``       RO      0x00   Late closes, saturating at 255
 0x05     ``LOST``       RO      0x00   Lost triggers, saturating at 255
 0x06     ``SCRATCH``    RW      0x00   No function
+0x07     ``TRIG_CTRL``  RW      0x00   Bit 0 ``EDGE``, the trigger edge that closes a view (0 rising,
+                                       1 falling), bits 7:1 read 0. From release 1.2 on
 =======  =============  ======  =====  ==============================================================
 
-``MODULE_ID``, ``K_INIT`` and ``SCRATCH`` are reset by the ring reset only.
-``MODULE_ID`` and ``K_INIT`` take effect at the next close. ``VIEWS``, ``LATE``
-and ``LOST`` read snapshots of counters in the core, which the core reset
-clears. After a ring reset they read 0 until the first snapshot arrives, a few
-ring cycles after the release.
+``MODULE_ID``, ``K_INIT``, ``SCRATCH`` and ``TRIG_CTRL`` are reset by the ring
+reset only. ``MODULE_ID`` and ``K_INIT`` take effect at the next close, and
+``EDGE`` when the core copy loads, a few cycles of each clock after the write
+(section 8). ``VIEWS``, ``LATE`` and ``LOST`` read snapshots of counters in
+the core, which the core reset clears. After a ring reset they read 0 until
+the first snapshot arrives, a few ring cycles after the release.
 
 6. Trigger and test ports
 =========================
 
-A rising edge of ``angle_trigger`` closes the view in accumulation, as the
-specification, section 3, describes. The input must stay high and low for at
-least two core cycles (20 ns) each, so that the synchronizer samples each
-level. The trigger is ignored during a core reset, and a trigger that is high
-when the reset ends closes no view.
+The edge of ``angle_trigger`` that ``EDGE`` selects closes the view in
+accumulation, as the specification, sections 3 and 13, describes. It is the
+rising edge after a ring reset and throughout release 1.1. The input must stay
+high and low for at least two core cycles (20 ns) each, so that the
+synchronizer samples each level. The trigger is ignored during a core reset
+and until the edge detector is armed after it (section 7), and the level of
+the trigger at that time closes no view.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and all clock ports run at 40 ns. The chains then shift at the rising
@@ -259,8 +265,11 @@ following table.
 |                | holds the word on it until ``link_ready``      | view 0 with ``FIRST`` set. ``VIEWS``, ``LATE`` |
 |                | takes it. ``link_valid``, ``link_first`` and   | and ``LOST`` read the cleared counters from    |
 |                | ``link_last`` are then 0, and the frame in     | the next snapshot on. The configuration is     |
-|                | progress ends without its trailer. The ring    | reloaded from the ring registers.              |
-|                | port forwards bytes as usual.                  |                                                |
+|                | progress ends without its trailer. The ring    | reloaded from the ring registers. From release |
+|                | port forwards bytes as usual.                  | 1.2 on, trigger edges are ignored until the    |
+|                |                                                | edge detector arms, at most 640 ns after the   |
+|                |                                                | later of the core and ring releases (section   |
+|                |                                                | 8).                                            |
 +----------------+------------------------------------------------+------------------------------------------------+
 | ``rst_link_n`` | ``link_valid``, ``link_first`` and             | The frame that was in progress at the          |
 |                | ``link_last`` are 0. The readout and ring      | assertion is dropped, and so is a frame that   |
@@ -269,8 +278,11 @@ following table.
 +----------------+------------------------------------------------+------------------------------------------------+
 | ``rst_ring_n`` | ``ring_out_data`` and ``ring_out_frame`` are   | ``MODULE_ID``, ``K_INIT`` and ``SCRATCH`` hold |
 |                | 0, and the input bytes are ignored, so a       | their reset values, which take effect at the   |
-|                | packet in progress is lost. The readout and    | next close like a write.                       |
-|                | link ports work as usual.                      |                                                |
+|                | packet in progress is lost. The readout and    | next close like a write. ``TRIG_CTRL`` returns |
+|                | link ports work as usual.                      | to 0, and the edge selected before the reset   |
+|                |                                                | closes views until the reload, at most 640 ns  |
+|                |                                                | after the release, and the rising edge from    |
+|                |                                                | then on.                                       |
 +----------------+------------------------------------------------+------------------------------------------------+
 
 When the core and link resets overlap, the link FIFO stays empty until both
@@ -316,6 +328,21 @@ outcome.
 +------------------------------------+--------------------------------------------------------------------------+
 | A ring write during a core reset   | The write is stored in the ring domain and reaches the core by the       |
 |                                    | reload after the release.                                                |
++------------------------------------+--------------------------------------------------------------------------+
+| A ring write to ``TRIG_CTRL`` and  | An edge before the end of the write packet is judged under the old       |
+| a trigger edge                     | setting, and an edge 1 us or more after it under the new one. An edge in |
+|                                    | between may be judged under either (the specification, section 13.2). A  |
+|                                    | change of ``EDGE`` while the trigger is steady closes no view.           |
++------------------------------------+--------------------------------------------------------------------------+
+| A trigger edge after a core reset, | The edge is ignored and counted nowhere. The detector arms at most 640   |
+| before the first reload of         | ns after the later of the core and ring releases. With the ring reset    |
+| ``TRIG_CTRL``                      | held across the core release it arms within eight core cycles, and the   |
+|                                    | rising edge closes. The trigger level at arming closes no view.          |
++------------------------------------+--------------------------------------------------------------------------+
+| A ring write to ``TRIG_CTRL``      | The write takes effect at the reload that follows the flush. Edges       |
+| while the ring side flushes after  | before that reload are judged as rising edges.                           |
+| a ring reset, before the core is   |                                                                          |
+| out of reset                       |                                                                          |
 +------------------------------------+--------------------------------------------------------------------------+
 | A trigger edge while a close is    | The trigger is lost. ``LOST`` is incremented, saturating at 255, and the |
 | pending                            | closing view carries ``LOST`` = 1.                                       |

@@ -193,7 +193,8 @@ two-flop synchronizer (``tfa_sync``) on the core clock. A rising edge is a
 synchronized sample of 1 whose previous synchronized sample was 0. The register
 that holds the previous sample is loaded by the first synchronized sample after
 the core reset ends, which arms the detector. A trigger that is already high at
-the release closes no view.
+the release closes no view. From release 1.2 on, the ring selects the edge
+that closes a view (section 13).
 
 3.2 Close
 ---------
@@ -1361,6 +1362,45 @@ four ports, at different cycles and at 0.05, 0.37, 0.62 and 0.93 of the core
 period. Every close checks that beats were accepted at the edges on both
 sides of it.
 
+Release 1.2 adds the runs given in the following table for the trigger edge
+select of section 13. ``EDGE`` is bit 0 of ``TRIG_CTRL``.
+
+===================  ==========================================================================
+Run                  Content
+===================  ==========================================================================
+``trigger_edge``     ``TRIG_CTRL`` keeps bit 0 only, and 0x08 reads 0 and ignores writes. With
+                     ``EDGE`` at 1 falling edges close and rising edges do not. Changes of
+                     ``EDGE`` with the trigger steady high or low close nothing. Lost triggers
+                     and late closes with ``EDGE`` at 1
+``edge_write``       Edges before the end of the write packet judged under the old setting and
+                     edges 1 us after it under the new one, and edges inside the window of
+                     section 13.2 accepted under either
+``edge_core_reset``  Core reset alone with ``EDGE`` at 1. No edge is judged while the detector
+                     is disarmed, the first falling edge after arming closes, a trigger low at
+                     arming closes nothing, and the bound of 640 ns is asserted
+``edge_ring_held``   Ring reset held across core releases, with the trigger high and low at
+                     arming. Views close on rising edges (design review, CH-3)
+``edge_ring_reset``  Ring reset alone with ``EDGE`` at 1, rising edges again after the reload,
+                     the ring reset released inside the disarmed window with the bound asserted
+                     from the ring release, and ``EDGE`` written while the ring side flushes
+                     before the core release (design review, CH-6)
+===================  ==========================================================================
+
+The sign-off command allows at most twelve bench runs, which the runs of
+release 1.1 take (``random`` counts twice, once for each seed). The five new
+runs therefore form an extra bench of the sign-off configuration of the ECO.
+At a release an extra bench counts neither for coverage nor for mutants, so
+20 hand-made mutants of the new logic stand beside the command's own draw.
+Every one must be caught by these runs, which ``make eco-mutants`` checks
+(design review, CH-8). The runs of release 1.1 stay as they are and must
+pass, except that the ``ring`` run takes 0x08 in place of 0x07 as its first
+unmapped address (design review, CH-7).
+
+The ``workload`` run takes the option ``+trigger_edge=1``, which writes
+``EDGE`` at 1 before the first view, so that every view closes on a falling
+edge. The stream compare of the sky130 reference with the routed netlist of
+the ECO runs the workload with this option.
+
 Every run also checks that no register output of a running domain changes
 except at a rising edge of its own clock, while its own reset port is high.
 The signals watched are given in the following table. A change in the same
@@ -1376,7 +1416,8 @@ Signals                                               Clock         Own reset
 ``ro0_ready`` to ``ro3_ready``                        ``clk_core``  ``rst_core_n``
 ``ring_out_data``, ``ring_out_frame``                 ``clk_ring``  ``rst_ring_n``
 ``fifo_ready``, ``fifo_discard``, ``cfg_module_id``,  ``clk_core``  ``rst_core_n``
-``cfg_k_init`` (internal)
+``cfg_k_init`` (internal), and ``cfg_trigger_edge``
+in release 1.2
 ====================================================  ============  ==============
 
 The bench also checks the clock gates of section 8.4 and the SRAM accesses
@@ -1424,3 +1465,247 @@ stage or in a domain whose own reset is asserted.
 The packer case uses 29-bit codes followed by escapes. A 29-bit code
 (*k* = 13, quotient 15) is the longest short of an escape, because a mapped
 residual has at most 17 bits.
+
+13. Change 1: trigger edge select
+=================================
+
+Release 1.2 lets the ring select the edge of ``angle_trigger`` that closes a
+view. Its RTL is that of release 1.1 with the patch of section 13.4, and the
+change is put into the routed layout of release 1.1 by a functional ECO, so
+that the placement, the clock trees and the closure of that layout stand.
+Release 1.1 is still built from the same sources without the patch.
+
+13.1 Register
+-------------
+
+Register 0x07 ``TRIG_CTRL`` (read-write, reset 0x00) is added to the registers
+of the interface document, section 5.2. Its bit 0 ``EDGE`` selects the edge
+that closes a view, 0 the rising edge as in release 1.1 and 1 the falling
+edge. Bits 7:1 read 0 and ignore writes, and the unmapped addresses become
+0x08 to 0x7F. ``TRIG_CTRL`` is held in the ring domain and reset by the ring
+reset only, like ``MODULE_ID``, ``K_INIT`` and ``SCRATCH``.
+
+13.2 Edge rule
+--------------
+
+``EDGE`` reaches the core with ``MODULE_ID`` and ``K_INIT`` in the
+configuration handshake of section 6.2, whose held data grows to 14 bits. A
+ring write, a ring reset and a core reset each reload the core copy, as they
+do for the other two registers. Unlike those, ``EDGE`` takes effect when the
+core copy loads and not at the next close.
+
+The edge detector of section 3.1 keeps the synchronized trigger and its
+previous sample. With ``EDGE`` at 0 an edge is a synchronized sample of 1
+whose previous sample was 0, and with ``EDGE`` at 1 a sample of 0 whose
+previous sample was 1. An edge is judged once, in the core cycle in which the
+synchronized sample first differs from the previous one, under the ``EDGE`` of
+the core copy in that cycle. A change of ``EDGE`` while the trigger is steady
+therefore closes no view.
+
+The synchronizer takes two or three core cycles. An edge that reaches
+``angle_trigger`` from 30 ns to 10 ns before the ``clk_core`` edge at which the
+core copy loads can thus be judged under either setting. Earlier edges are
+judged under the old setting and later ones under the new. Seen from the ring,
+an edge before the end of the write packet is judged under the old value, and
+an edge at least 1 us after the end of the packet under the written value.
+
+A close, a late close and a lost trigger are otherwise as in section 3, with
+the selected edge in place of the rising edge.
+
+13.3 Arming after a reset
+-------------------------
+
+After a core reset the core copy holds ``EDGE`` at 0, while the ring may hold
+1. The detector therefore stays disarmed after the release until the first
+load of the core copy has completed. An edge while it is disarmed is ignored
+and counted nowhere. The ring's ``EDGE`` is at its default while the ring side
+is held in reset or flushes after a ring reset, and the core sees this as the
+ring's flush request through its synchronizer. The detector arms then as
+well. A core released while the ring reset stays asserted thus closes views
+on rising edges, as release 1.1 does (design review, CH-3), and these views
+carry ``MODULE_ID`` 0x00 and ``K_INIT`` 2, the reset values of the core copy.
+Once armed, the detector stays armed until the next core reset. The warm-up of
+section 3.1 applies as before, so the level of the trigger when the detector
+arms closes no view.
+
+The disarmed window ends at most 16 ``clk_ring`` cycles (640 ns) after the
+later of the two releases of ``rst_core_n`` and ``rst_ring_n``. With the ring
+reset asserted across the core release it ends within eight ``clk_core``
+cycles of the core release. The bound counts the core reset synchronizer, the
+flush handshake of section 8.2 and one configuration transfer. After a ring
+reset alone the detector stays armed and the core copy keeps its ``EDGE``
+until the reload that follows the flush, which completes within the same
+640 ns of the ring release. In RTL simulation the detector arms about 350 ns
+(about nine ring cycles) after the release of a core reset alone, and within
+30 ns with the ring reset held.
+
+The detector arms long before the clear of section 2.4 ends, so an armed
+detector can start a close during that clear. As in release 1.1, the close
+waits for the end of the clear, and the closed view holds no beats, because
+the readout ports are not ready until then.
+
+A ring write of ``EDGE`` made while the ring side still flushes after a ring
+reset, before the core is out of reset, takes effect at the load that follows
+the flush, like any write. The core arms under the default as soon as it sees
+the ring's flush, so edges before that load are judged as rising edges
+(design review, CH-6).
+
+13.4 Patch
+----------
+
+The change is a patch of the RTL, the testbench, the reference model and the
+constraints of release 1.1 (``eco/change1.patch``), which make applies to a
+copy of the sources. It adds the registers given in the following table, and
+the write decode and read data bit of address 0x07 in the ring domain.
+
+================================  ======================  =============  ============================================
+Register                          Clock                   Reset          Function
+================================  ======================  =============  ============================================
+``u_registers.trigger_edge``      Gated ring write clock  0, ring reset  ``EDGE``, written at 0x07 and read as bit 0
+                                  (as ``MODULE_ID``)
+``u_registers.config_hold[13]``   ``clk_ring``            None           ``EDGE`` in the held data of the handshake
+``u_registers.cfg_trigger_edge``  ``clk_core``            0, core reset  Core copy, loaded with the other core copies
+``u_view_ctrl.trigger_armed``     ``clk_core``            0, core reset  Set when the core copy loads and while the
+                                                                         core sees the ring's own flush request, held
+                                                                         until the next core reset
+================================  ======================  =============  ============================================
+
+The edge term of view control is the AND of ``trigger_armed``, the end of the
+warm-up, the synchronized sample XOR ``EDGE`` and the inverse of the previous
+sample XOR ``EDGE``. The flush handshake (``tfa_flush``) gets the output
+``other_flushing``, the other side's request as synchronized on this side,
+which the core side of the register handshakes passes to view control.
+
+The ``set_max_delay`` and the hold false path from ``config_hold`` to the core
+copy now also name ``u_registers.cfg_trigger_edge*``, in both modes, so that
+the new bit is timed as a crossing like the other core copies (design review,
+CH-2).
+
+The synthesis of release 1.1 and that of the changed copy are compared
+register by register. The compare lists the registers given in the following
+table, which are the ones that design review item CH-1 calls for, and the
+netlist patch of section 13.5 is derived from that list.
+
+================================================  ====  =========================================
+Register                                          Bits  Change
+================================================  ====  =========================================
+``u_registers.trigger_edge``                      1     Added
+``u_registers.config_hold[13]``                   1     Added
+``u_registers.cfg_trigger_edge``                  1     Added
+``u_view_ctrl.trigger_armed``                     1     Added
+``u_ingest0.ro_ready`` to ``u_ingest3.ro_ready``  4     Next state, through the accept enable
+``u_ring_stop.ring_out_data[0]``                  1     Next state, read data of 0x07
+``u_view_ctrl.close_pending``                     1     Next state, edge term
+``u_view_ctrl.lost_pending``                      1     Next state, edge term
+``u_view_ctrl.status_lost[7:0]``                  8     Next state, edge term (``LOST`` counter)
+``u_view_ctrl.view_flags[2]``                     1     Next state, edge term (``LOST`` flag)
+Total                                             20    4 added and 16 changed
+================================================  ====  =========================================
+
+13.5 Netlist patch
+------------------
+
+The netlist patch is sourced by the ECO stage on the final database of
+release 1.1. It inserts the edge select ahead of the one ``and4`` gate of the
+edge term, on two of its inputs. An ``xor2`` of the synchronized sample with
+the core copy, followed by an ``and2`` with ``trigger_armed``, drives the
+gate's synchronized-sample input. An ``xor2`` of the previous sample with the
+core copy drives the inverter that feeds the gate's previous-sample input.
+The changed registers of the core take the edge term from that gate.
+
+In the ring domain an ``and4`` decodes address 7 from the read multiplexer's
+``nor4`` of the upper four address bits and from bits 2, 1 and 0. A ``mux2``
+loads ``trigger_edge`` from ``ring_out_data[0]``, which holds the write data,
+at that decode. An ``and2`` of the decode with ``EDGE`` feeds an ``xor2`` on
+the read multiplexer's bit-0 net. That net is 0 at address 0x07, so the
+``xor2`` puts ``EDGE`` there and leaves the other addresses as they were.
+Bit 13 of the held data is a ``mux2`` on the handshake start, with a separate
+tie cell on ``RESET_B`` like the other held-data flip-flops. The core copy
+is a ``mux2`` on the load select. The arming register takes an ``or3`` of
+itself, the load select and the output of the synchronizer of the ring's
+flush request. Address bit 1 already drives eight loads, the fanout limit, so
+a buffer takes over its scan-data load and also drives the decode.
+
+The expected cells of the patch are given in the following table. They are
+the target of the ECO, stated before it ran, and run eco-change1-01 added
+these and no other cell.
+
+=====================  =====  ==============================================================
+Cell                   Count  Function
+=====================  =====  ==============================================================
+``sg13g2_sdfrbpq_1``   4      The four new registers, as scan flip-flops
+``sg13g2_mux2_1``      3      Loads of ``trigger_edge``, ``config_hold[13]`` and
+                              ``cfg_trigger_edge``
+``sg13g2_xor2_1``      3      Synchronized sample and previous sample with ``EDGE``, ``EDGE``
+                              onto bit 0 of the read data
+``sg13g2_and2_1``      2      Arming of the synchronized-sample input, ``EDGE`` at the read
+                              decode
+``sg13g2_and4_1``      1      Decode of address 7
+``sg13g2_or3_1``       1      Next state of ``trigger_armed``
+``sg13g2_tiehi``       1      ``RESET_B`` of ``config_hold[13]``, which has no reset
+``sg13g2_buf_1``       1      Scan-data load of address bit 1, and the decode
+Total                  16
+=====================  =====  ==============================================================
+
+No cell of the start is removed, moved or resized. Pins of start cells are
+rewired only at these places:
+
+- the ``and4`` gate of the edge term and the inverter that feeds it,
+- the output gate of bit 0 of the read multiplexer,
+- the scan-data inputs of the four flip-flops that follow the new ones in
+  their chains,
+- the scan-data input of ``reg_address[0]``, which the buffer takes over.
+
+Decap cells beside the new cells are removed to make room, and no other cell.
+The patch leaves no dead gate, so the sweep removes none.
+
+Each new flip-flop is stitched into the chain of its clock after a flip-flop
+of that chain near it. ``trigger_edge`` and ``config_hold[13]`` go into chain
+7, and the two ``clk_core`` flip-flops into chains 2 and 3, one each, so
+chains 2 and 3 grow by one flip-flop and chain 7 by two. Each new clock pin
+joins a leaf of the tree of its clock that drives fewer than eight loads.
+
+The ECO stage reads the constraints before the new registers exist, and its
+crossing exceptions would then miss the new core copy. The netlist patch
+therefore reads the constraints again after its edits (design review, CH-9).
+New instance names that contain brackets are escaped as the database holds
+them, because the extracted parasitics otherwise lose the clock pin of
+``config_hold[13]`` (design review, CH-10).
+
+13.6 ECO targets
+----------------
+
+The targets of the ECO are given in the following table. The run record of
+the ECO (run eco-change1-01) gives the measured figures.
+
+========================================  ===============================================================
+Item                                      Target
+========================================  ===============================================================
+Cells added                               Exactly the 16 cells of section 13.5
+Start cells removed, moved or resized     None, except those that the patch replaces (none)
+Pins of start cells rewired               Only those of section 13.5
+Dead gates                                None
+Registers that differ from release 1.1    Exactly the 20 of section 13.4, in the routed netlist
+Equivalence                               Final netlist equal to the synthesis of the changed copy, with
+                                          nothing unproved
+Scan chains                               Chains 2 and 3 one flip-flop longer and chain 7 two, each chain
+                                          in one clock domain
+New clock sinks                           On leaves of their clock's tree with fewer than eight loads
+Clock trees                               The targets of section 10.4
+Limits                                    Every locked limit of release 1.1, from the same limits file
+Link stream with ``EDGE`` at 1            Bit-identical between the sky130 reference and the routed
+                                          netlist on the workload
+Decap cells removed                       Only beside the new cells, recorded as a figure
+Nets rerouted                             Recorded as a figure
+Slack change of untouched endpoints       Recorded as a figure
+========================================  ===============================================================
+
+The sign-off configuration of the ECO reads the same limits and the changed
+constraints. Its frozen comparison starts from the final database of release
+1.1 and keeps the ports, pins, pin order, outline, placement and clock trees,
+with the four new clock sinks as its only exceptions. Decap cells are
+physical cells, which that comparison does not count, so their removal is
+recorded by the cell counts of the ECO stage and not listed (design review,
+CH-4). The router can move wires next to the touched nets, and the nets
+rerouted and the slack change of untouched endpoints are therefore measured
+and not bounded in advance (design review, CH-5).
