@@ -683,7 +683,7 @@ early: $(BUILD)/place/3_place.odb
 
 # Every level from the sources to GDS, the whole sign-off run, the hand-off
 # views and the own checks; run outside CI
-SIGNOFF_CORES ?= 10
+SIGNOFF_CORES ?= 6
 OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shift scan-shift-final \
               scan-shift-final-fault xcheck reset-domains reset-domains-fault stream-compare \
               stream-compare-fault lanes sky130 reset-timed reset-timed-fault
@@ -693,13 +693,18 @@ OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-vie
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.
+# The frozen design and the ECO of change 1 are signed off side by side,
+# each with its own checks, once the frozen final database stands.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
-	$(MAKE) --no-print-directory reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
-	$(MAKE) --no-print-directory power-sources
+	$(MAKE) --no-print-directory -j 2 signoff-frozen eco-signoff
+
+.PHONY: signoff-frozen
+signoff-frozen: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
+	$(MAKE) --no-print-directory -j 1 $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -j 1 reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
+	$(MAKE) --no-print-directory -j 1 power-sources
 	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa
-	$(MAKE) --no-print-directory eco-signoff
 
 # The sky130 reference is synthesized only, so the groups that judge a layout
 # do not apply to it. CI runs its quick groups. The bench, coverage and mutants

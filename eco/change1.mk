@@ -13,7 +13,7 @@ ECO_BUILD     := $(ECO_DIR)/build
 ECO_TFA       := $(ECO_BUILD)/tfa
 ECO_FINAL     := $(ECO_TFA)/final
 ECO_SOURCES   := rtl tb model constraints tests tools flow signoff designs doc design.json Makefile
-ECO_COPY_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) THREADS=$(THREADS)
+ECO_COPY_MAKE  = $(MAKE) --no-print-directory -j 1 -C $(ECO_SRC) THREADS=$(THREADS)
 
 .PHONY: eco-src eco-synth eco-compare eco-compare-fault eco-change1 eco-fill eco-final-compare \
         eco-checks eco-stream-edge eco-function eco-signoff eco-drc-extra
@@ -144,7 +144,7 @@ eco-function: eco-src
 	signoff run signoff/tfa_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
 eco-signoff: $(ECO_FINAL)/6_final.odb $(ECO_TFA)/fill/tfa.gds
-	$(MAKE) --no-print-directory eco-compare eco-compare-fault eco-final-compare eco-checks \
+	$(MAKE) --no-print-directory -j 1 eco-compare eco-compare-fault eco-final-compare eco-checks \
 	    eco-stream-edge eco-mutants eco-mutants-fault eco-patch-fault
 	signoff run signoff/tfa_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa_eco
 
