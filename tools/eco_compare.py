@@ -12,6 +12,8 @@ receives changed.txt with one line per register, and the report of each run.
 
 --start      every changed or removed register must stand in this netlist
 --expect     the list must equal this one (a changed.txt of another compare)
+--within     every line of the list must stand in this one; lines of it that
+             the compare did not show are printed
 """
 
 import argparse
@@ -129,6 +131,7 @@ def main():
     parser.add_argument("--budget", type=int, default=1200)
     parser.add_argument("--start")
     parser.add_argument("--expect")
+    parser.add_argument("--within")
     args = parser.parse_args()
 
     out = os.path.realpath(args.out)
@@ -204,6 +207,14 @@ def main():
                 problems.append(f"expected but not found: {line}")
             for line in sorted(set(lines) - set(expected)):
                 problems.append(f"found but not expected: {line}")
+    if args.within:
+        allowed = [line.strip() for line in open(args.within) if line.strip()]
+        if not allowed:
+            problems.append(f"{args.within} lists nothing")
+        for line in sorted(set(lines) - set(allowed)):
+            problems.append(f"not in {args.within}: {line}")
+        for line in sorted(set(allowed) - set(lines)):
+            print(f"  listed but not shown: {line}")
     for problem in problems:
         print(f"  {problem}")
     if problems:
