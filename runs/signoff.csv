@@ -14,3 +14,18 @@ tfa,setup_slack_ns,1.27736
 tfa,synth_cells,39698
 tfa,timed_endpoints,36592
 tfa,wire_length_um,3.63306e+06
+tfa-eco,bench_accumulate_cycles,4096
+tfa-eco,bench_stream_ns,40986
+tfa-eco,cell_area_um2,878315
+tfa-eco,core_area_um2,7.08028e+06
+tfa-eco,die_area_um2,7.19473e+06
+tfa-eco,excepted_endpoints,526
+tfa-eco,exceptions,58
+tfa-eco,hold_slack_ns,0.02685
+tfa-eco,max_delays_ns,30
+tfa-eco,period_ns,10
+tfa-eco,power_mw,38.333
+tfa-eco,setup_slack_ns,1.27736
+tfa-eco,synth_cells,39941
+tfa-eco,timed_endpoints,36614
+tfa-eco,wire_length_um,3.63646e+06
