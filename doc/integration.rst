@@ -534,3 +534,36 @@ nothing of the cells. It carries no supply detail below TopMetal1, so the chip
 cannot join the block's grid on a lower layer. Figures that rest on these
 views, such as chip-level slack, hold only as far as the models do, and a
 flat check with the netlist and SPEF of the block is the reference.
+
+10. Release 1.2
+===============
+
+Release 1.2 adds change 1 (specification, section 13) to the routed block of
+release 1.1 by an ECO. The outline, the pins and their order, the supply
+grid, the placement of every cell of release 1.1 and its clock trees are
+unchanged, so the chip's floorplan, pin planning and supply connections stand
+as they are. What changes for the chip is given in the following table.
+
+==========================  ====================================================================
+Item                        Change in release 1.2
+==========================  ====================================================================
+Registers                   0x07 ``TRIG_CTRL`` (bit 0 ``EDGE``) selects the edge of
+                            ``angle_trigger`` that closes a view; 0x07 was unmapped before
+Reset behaviour             After a core reset no edge is judged until the core copy of ``EDGE``
+                            has loaded, at most 640 ns after the later release (interface,
+                            section 7)
+Software                    Writes 0x01 to ``TRIG_CTRL`` to close on the falling edge; the
+                            default keeps the rising edge of release 1.1
+Pins, outline, abstract     Unchanged; the abstract is written again from the ECO layout
+Timing models, constraints  Written again; the port budgets and the constraints of the ports
+                            are those of release 1.1
+Netlist, SPEF, GDS          Written again from the ECO layout
+sky130 reference            Synthesized from the changed RTL; its link stream equals that of
+                            the IHP layout on the workload with ``EDGE`` at 0 and at 1
+==========================  ====================================================================
+
+The ECO adds 16 cells beside the register file and view control, where decap
+cells made room, and no other cell of release 1.1 moves. The hand-off views of
+release 1.2 are written by the same ``make views``, run on the ECO layout in
+the patched copy of the sources (``build/eco/build/tfa/views/``). The views of
+release 1.1 are still built from the same commit (``build/tfa/views/``).

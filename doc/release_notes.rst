@@ -6,7 +6,89 @@
 Whitewater-TFA release notes
 ===============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2, commit RELEASE_COMMIT, adds change 1 (specification, section 13) to the
+routed block of release 1.1 by a functional ECO. Register 0x07 ``TRIG_CTRL``
+selects the edge of ``angle_trigger`` that closes a view. The placement, the
+clock trees and the closure of release 1.1 stand, the pins and the outline
+are unchanged, and 16 cells are added in room made by removing 36 decap
+cells. Release 1.1 is built from the same commit, unchanged. The release was
+signed off by run signoff-07, made from a clean checkout of commit 073826c
+with an empty build folder by the same command as release 1.1::
+
+    make clean
+    make signoff SIGNOFF_FLAGS=--release
+
+The command rebuilt release 1.1, whose routed DEF equals that of run
+signoff-06, and applied the patch of change 1 to a copy of the sources, which
+it synthesized and laid out as an ECO on the final database of release 1.1.
+Both were signed off side by side, each with every own check, and both gave
+SIGNOFF PASS. The sign-off DRC with the PDK's extra rules (``make
+eco-drc-extra``) ran on the GDS of the ECO and found no marker. The release
+commit adds to commit 073826c only documents and run records.
+
+1.1 Changes since release 1.1
+-----------------------------
+
+- Register 0x07 ``TRIG_CTRL``, bit 0 ``EDGE``, selects the rising (0) or
+  falling (1) edge of ``angle_trigger`` that closes a view. It is reset to 0
+  by the ring reset only, and ``EDGE`` takes effect when the core copy loads.
+  The unmapped addresses are 0x08 to 0x7F.
+- After a core reset no edge is judged until the core copy has loaded, at
+  most 640 ns after the later of the two releases, or while the core sees the
+  ring side in reset (interface, sections 6 and 7).
+- The change is a patch of the RTL, testbench, model and constraints in
+  ``eco/``, applied to a copy by make, and a netlist patch of the final
+  database. The frozen sources still build release 1.1.
+- The hand-off views, the sky130 reference netlist and its memory map are
+  written again from the ECO layout and the changed RTL.
+
+1.2 Contents and figures
+------------------------
+
+The views of release 1.2 are written by ``make views`` into
+``build/eco/build/tfa/views/``, in the copy that the ECO builds, and those of
+release 1.1 still into ``build/tfa/views/``. The figures of the two releases
+are given in the following table, from run signoff-07.
+
+==============================  ===============  ================
+Figure                          Release 1.1      Release 1.2
+==============================  ===============  ================
+Setup, func, slow               +1.277 ns        +1.277 ns
+Hold, func, fast                +0.060 ns        +0.050 ns
+Hold, shift, fast               +0.027 ns        +0.027 ns
+DRC, main rules; LVS            0, match         0, match
+IR drop                         0.029%           0.029%
+Power, workload                 38.3 mW          38.3 mW
+Cells placed                    49,937           49,953
+Decap cells                     196,813          196,777
+Cell area                       877,903 um2      878,315 um2
+Registers                       7,990            7,994
+sky130 reference cells          26,909           26,861
+Mutants of the new logic        none             20 of 20 caught
+==============================  ===============  ================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.1 (section 2.3) stand. Those of change 1 are
+these:
+
+- The new bench runs are an extra bench of the ECO's sign-off configuration,
+  because the bench holds at most twelve runs. At a release an extra bench
+  counts for neither coverage nor the mutant draw, so the 20 mutants of the
+  new logic (``make eco-mutants``) stand beside the draw.
+- The compare of the routed netlists does not show the read data register
+  ``ring_out_data[0]``, which the sign-off equivalence check covers.
+- The reset pin of ``trigger_armed`` joins a reset net chosen beside its
+  neighbour register before placement. Recovery at
+  ``u_bank0.clear_address[0]`` lost 172 ps at the slow corner (7.622 ns
+  left).
+- The disarm bound of 640 ns is asserted by the bench on the RTL only.
+
+2. Release 1.1
 ==============
 
 Release 1.1, commit e904684, hands the same routed block as release 1.0 to
@@ -24,7 +106,7 @@ PDK's extra rules (``make drc-extra``) ran on the same GDS and found no
 marker. The release commit adds to commit 21c94c2 only documents and run
 records.
 
-1.1 Changes since release 1.0
+2.1 Changes since release 1.0
 -----------------------------
 
 - The fill keeps the PDK's fill space between its own boxes. Release 1.0
@@ -44,10 +126,10 @@ records.
 - The README shows the final layout without fill, and each release is named
   by its commit.
 
-1.2 Contents and figures
+2.2 Contents and figures
 ------------------------
 
-The hand-off views are those of release 1.0 (section 2.1) but for the GDS,
+The hand-off views are those of release 1.0 (section 3.1) but for the GDS,
 which grew to 108,017,998 bytes with the Metal5 fill. Timing, power, IR drop,
 cell counts and area are those of run signoff-05 to the last digit, since
 the routed database did not change. The figures that changed are given in
@@ -65,17 +147,17 @@ Fill boxes                      313,602          357,503
 ``clk_core`` insertion delay    not bounded      2.276 ns (2.50)
 ==============================  ===============  ================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 2.4) stand, but for the Metal5
+The limitations of release 1.0 (section 3.4) stand, but for the Metal5
 windows and the extra rules, which release 1.1 meets. The density deck still
 flags the windows that overlap the notch and TopMetal2, which is the chip's.
 The clock-tree targets bound the slow corner only. The ECO stage has run
 without edits and once as a trial with hold repair, which found no free row
 space beyond the fill gaps.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0, commit 3682309, hands the tile frame aggregator ``tfa`` to chip
@@ -96,7 +178,7 @@ views (``make views``), passed every own check, and ended with the whole
 sign-off run under the release bars: SIGNOFF PASS. The run record gives the
 report lines.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The views that ``make views`` writes into ``build/tfa/views/`` are given in
@@ -125,7 +207,7 @@ File                               Size (bytes)  Content
 The written pin order is ``constraints/pin_order.csv``. None of the views is
 kept in the repository, and each is rebuilt from the committed files.
 
-2.2 Sign-off figures
+3.2 Sign-off figures
 --------------------
 
 The main figures of run signoff-05 are given in the following table against
@@ -160,7 +242,7 @@ older copy. That change alone cost 0.23 ns of setup slack and 0.03 ns of hold
 slack on the layout of run signoff-04. The written pin order, with its longer
 readout wires, and the new placement account for the rest.
 
-2.3 Changes since run signoff-04
+3.3 Changes since run signoff-04
 --------------------------------
 
 - The block carries decap cells and fill on Activ, GatPoly, Metal1 to Metal5
@@ -179,7 +261,7 @@ readout wires, and the new placement account for the rest.
   delays at four clock phases.
 - Sign-off reads the kit's standard-cell Liberty.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 - Six Metal5 density windows over the macros of the right arm and one over

@@ -16,7 +16,7 @@ ECO_SOURCES   := rtl tb model constraints tests tools flow signoff designs doc d
 ECO_COPY_MAKE  = $(MAKE) --no-print-directory -j 1 -C $(ECO_SRC) THREADS=$(THREADS)
 
 .PHONY: eco-src eco-synth eco-compare eco-compare-fault eco-change1 eco-fill eco-final-compare \
-        eco-checks eco-stream-edge eco-function eco-signoff eco-drc-extra
+        eco-checks eco-stream-edge eco-function eco-signoff eco-drc-extra eco-drc-clip eco-drc-clip-fault
 
 # ------------------------------------------------------------ patched copy --
 $(STAMPS)/eco_src.sum: FORCE
@@ -148,7 +148,7 @@ eco-function: eco-src
 
 eco-signoff: $(ECO_FINAL)/6_final.odb $(ECO_TFA)/fill/tfa.gds
 	$(MAKE) --no-print-directory -j 1 eco-compare eco-compare-fault eco-final-compare eco-checks \
-	    eco-stream-edge eco-mutants eco-mutants-fault eco-patch-fault
+	    eco-stream-edge eco-mutants eco-mutants-fault eco-patch-fault eco-drc-clip eco-drc-clip-fault
 	signoff run signoff/tfa_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa_eco
 
 # The sign-off DRC with the kit's extra rules on the ECO's GDS, as make
@@ -160,3 +160,24 @@ eco-drc-extra: $(ECO_TFA)/fill/tfa.gds
 	grep -q '^extra_rules = true$$' build/signoff/tfa_eco_extra_rules.toml
 	grep -q '^patience = 6$$' build/signoff/tfa_eco_extra_rules.toml
 	signoff run build/signoff/tfa_eco_extra_rules.toml -j 1 --only drc --out build/signoff/drc_extra_eco
+
+# The kit's full rule decks, extra rules included, on a clip of the ECO's
+# GDS around every shape that differs from the GDS of release 1.1, which
+# passed make drc-extra. It stands in where make eco-drc-extra cannot run.
+ECO_CLIP := $(ECO_DIR)/clip_drc
+eco-drc-clip: $(ECO_TFA)/fill/tfa.gds $(BUILD)/fill/tfa.gds
+	$(PYTHON_EXE) eco/clip_drc.py $(BUILD)/fill/tfa.gds $(ECO_TFA)/fill/tfa.gds $(ECO_CLIP) --threads $(THREADS) \
+	    > $(ECO_CLIP).log 2>&1 || { tail -n 20 $(ECO_CLIP).log; exit 1; }
+	tail -n 4 $(ECO_CLIP).log
+
+# The clip check must fail on the same clip with a TopMetal2 square of
+# 0.5 um in the middle of the changed region
+eco-drc-clip-fault: eco-drc-clip
+	mkdir -p build/faults
+	box=$$(sed -n 's/^box of the differences: (\([-0-9.]*\),\([-0-9.]*\);\([-0-9.]*\),\([-0-9.]*\))$$/\1,\2,\3,\4/p' $(ECO_CLIP).log); \
+	test -n "$$box"; \
+	if $(PYTHON_EXE) eco/clip_drc.py $(BUILD)/fill/tfa.gds $(ECO_TFA)/fill/tfa.gds build/faults/clip_drc \
+	    --threads $(THREADS) --box $$box --inject > build/faults/clip_drc.log 2>&1; then \
+	    cat build/faults/clip_drc.log; echo "the clip check missed a TopMetal2 square"; exit 1; fi
+	tail -n 4 build/faults/clip_drc.log
+	grep -q '^FAIL clip drc: [1-9][0-9]* markers within' build/faults/clip_drc.log

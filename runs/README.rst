@@ -13,28 +13,30 @@ tree the clocks are ideal and wires are estimated from placement. Area is the
 standard-cell area over the L-shaped core, with the macros counted in the
 utilization.
 
-==========  =======  ==========  ================  ==========  =========  ========  =====  ====================
-Run         Commit   Stage       WNS clk_core      TNS         Hold       Overflow  DRC    Area, utilization
-==========  =======  ==========  ================  ==========  =========  ========  =====  ====================
-synth-01    6925a5f  synthesis   -0.64 ns (est.)   n/a         n/a        n/a       n/a    40,139 cells
-place-01    39c916d  placement   +0.36 ns          0           -0.38 ns   n/a       n/a    862,947 um2, 51.7%
-mutants-01  39c916d  RTL         n/a               n/a         n/a        n/a       n/a    24 of 30, 16 of 20
-mutants-02  857dd70  RTL         n/a               n/a         n/a        n/a       n/a    27 of 30, 18 of 20
-signoff-01  56f0d0b  sign-off    +1.671 ns         0           +0.051 ns  0         0      879,710 um2, 52.0%
-signoff-02  cbdb971  sign-off    +1.553 ns         0           +0.076 ns  0         0      882,210 um2, 52.1%
-mutants-03  b9a6904  RTL         n/a               n/a         n/a        n/a       n/a    27 of 30, 17 of 20
-signoff-03  b9a6904  sign-off    +1.734 ns         0           +0.084 ns  0         0      880,459 um2, 52.2%
-signoff-04  43e335f  sign-off    +1.734 ns         0           +0.084 ns  0         0      880,459 um2, 52.2%
-mutants-04  8caf305  RTL         n/a               n/a         n/a        n/a       n/a    28 of 30, 18 of 20
-ports-01    f060c1e  timing      +1.734 ns         0           +0.084 ns  n/a       n/a    n/a
-sky130-01   0fe5ba9  sky130      n/a               n/a         n/a        n/a       n/a    26,909 cells
-pins-01     eb80094  final       +1.627 ns         0           +0.056 ns  0         0      877,957 um2, 52.2%
-fill-01     7b34479  fill        +1.733 ns         0           +0.082 ns  0         0      880,416 um2, 52.2%
-signoff-05  f974cbe  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
-eco-01      f1e2f60  ECO         +1.228 ns (flow)  0           +0.049 ns  n/a       0      877,903 um2, 52.2%
-clocks-01   63c100c  final       n/a               n/a         n/a        n/a       n/a    877,903 um2, 52.2%
-signoff-06  21c94c2  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
-==========  =======  ==========  ================  ==========  =========  ========  =====  ====================
+================  =======  ==========  ================  ==========  =========  ========  =====  ====================
+Run               Commit   Stage       WNS clk_core      TNS         Hold       Overflow  DRC    Area, utilization
+================  =======  ==========  ================  ==========  =========  ========  =====  ====================
+synth-01          6925a5f  synthesis   -0.64 ns (est.)   n/a         n/a        n/a       n/a    40,139 cells
+place-01          39c916d  placement   +0.36 ns          0           -0.38 ns   n/a       n/a    862,947 um2, 51.7%
+mutants-01        39c916d  RTL         n/a               n/a         n/a        n/a       n/a    24 of 30, 16 of 20
+mutants-02        857dd70  RTL         n/a               n/a         n/a        n/a       n/a    27 of 30, 18 of 20
+signoff-01        56f0d0b  sign-off    +1.671 ns         0           +0.051 ns  0         0      879,710 um2, 52.0%
+signoff-02        cbdb971  sign-off    +1.553 ns         0           +0.076 ns  0         0      882,210 um2, 52.1%
+mutants-03        b9a6904  RTL         n/a               n/a         n/a        n/a       n/a    27 of 30, 17 of 20
+signoff-03        b9a6904  sign-off    +1.734 ns         0           +0.084 ns  0         0      880,459 um2, 52.2%
+signoff-04        43e335f  sign-off    +1.734 ns         0           +0.084 ns  0         0      880,459 um2, 52.2%
+mutants-04        8caf305  RTL         n/a               n/a         n/a        n/a       n/a    28 of 30, 18 of 20
+ports-01          f060c1e  timing      +1.734 ns         0           +0.084 ns  n/a       n/a    n/a
+sky130-01         0fe5ba9  sky130      n/a               n/a         n/a        n/a       n/a    26,909 cells
+pins-01           eb80094  final       +1.627 ns         0           +0.056 ns  0         0      877,957 um2, 52.2%
+fill-01           7b34479  fill        +1.733 ns         0           +0.082 ns  0         0      880,416 um2, 52.2%
+signoff-05        f974cbe  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
+eco-01            f1e2f60  ECO         +1.228 ns (flow)  0           +0.049 ns  n/a       0      877,903 um2, 52.2%
+clocks-01         63c100c  final       n/a               n/a         n/a        n/a       n/a    877,903 um2, 52.2%
+signoff-06        21c94c2  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
+eco-change1-01    073826c  ECO         +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
+signoff-07        073826c  sign-off    +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
+================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
 pins, left to the clock-tree stage. From the routed runs on, hold is the
@@ -49,4 +51,8 @@ that file. Run eco-01 gives the ECO stage's own timing of the
 layout tool, hold at the fast corner, and the router's markers. Run
 clocks-01 measured the clock trees of the final layout and gives no timing
 of its own. Runs abstract-trial-01 and abstract-trial-02 check the hand-off
-abstract, not the block, and have no row.
+abstract, not the block, and have no row. Run signoff-07 signed off release
+1.1 and the ECO of change 1 side by side; its row gives the ECO, and release
+1.1 kept the figures of signoff-06. Run eco-change1-01 is the ECO stage of
+that run, with the sign-off timing of its layout. runs/signoff.csv holds the
+ECO's figures under the name tfa-eco, recorded on the same ECO layout.
