@@ -26,8 +26,11 @@ signoff-06, and applied the patch of change 1 to a copy of the sources, which
 it synthesized and laid out as an ECO on the final database of release 1.1.
 Both were signed off side by side, each with every own check, and both gave
 SIGNOFF PASS. The sign-off DRC with the PDK's extra rules (``make
-eco-drc-extra``) ran on the GDS of the ECO and found no marker. The release
-commit adds to commit 073826c only documents and run records.
+eco-drc-extra``) did not finish on the GDS of the ECO, and stays open. The
+PDK's full rule decks found no marker in the region where that GDS differs
+from the one of release 1.1 (``make eco-drc-clip``).
+The release commit adds to commit 073826c only documents, run records and that
+check of the changed region.
 
 1.1 Changes since release 1.1
 -----------------------------
@@ -87,6 +90,9 @@ these:
   ``u_bank0.clear_address[0]`` lost 172 ps at the slow corner (7.622 ns
   left).
 - The disarm bound of 640 ns is asserted by the bench on the RTL only.
+- The extra DRC rules of the PDK did not run to their end on the GDS of the
+  ECO (run signoff-07). Only the region in which its GDS differs from that
+  of release 1.1 was checked with them, and gave no marker.
 
 2. Release 1.1
 ==============
