@@ -9,7 +9,7 @@ Whitewater-TFA release notes
 1. Release 1.2
 ==============
 
-Release 1.2, commit RELEASE_COMMIT, adds change 1 (specification, section 13) to the
+Release 1.2, commit 31157f7, adds change 1 (specification, section 13) to the
 routed block of release 1.1 by a functional ECO. Register 0x07 ``TRIG_CTRL``
 selects the edge of ``angle_trigger`` that closes a view. The placement, the
 clock trees and the closure of release 1.1 stand, the pins and the outline
