@@ -28,7 +28,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
-        stream-compare stream-compare-fault density drc-extra signoff clean FORCE
+        stream-compare stream-compare-fault stream-compare-edge density drc-extra signoff clean FORCE
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -516,6 +516,11 @@ stream-compare: $(BUILD)/final/6_final.odb build/tfa_sky130/synth/tfa.v
 	$(call stream_run,sky130,$(SKY130_CELL_MODELS) $(SKY130_SRAM_MODELS),build/tfa_sky130/synth/tfa.v,$(STREAM))
 	$(PYTHON) tests/stream/compare_streams.py $(STREAM)/ihp $(STREAM)/sky130
 
+# The workload with EDGE at 1, whose views close on falling trigger edges
+stream-compare-edge: $(BUILD)/final/6_final.odb build/tfa_sky130/synth/tfa.v
+	$(MAKE) --no-print-directory stream-compare STREAM=build/stream_edge \
+	    STREAM_RUN='+test=workload +period_ns=10 +trigger_edge=1'
+
 # The compare must fail on a copy of the IHP words with one data bit inverted,
 # and name that word as the first difference
 STREAM_FAULT_WORD := 3000
@@ -674,6 +679,63 @@ mutant-proofs-fault:
 	tail -n 1 $(MUTANTS)/ring_stop_frame_only/run.log; \
 	test $$status -eq 1 || { echo "the mutant proof missed an inverted addressed flag"; exit 1; }
 
+# Hand-written mutants of the trigger edge select. Each patch is applied to its
+# own copy of rtl/, and the runs go in turn until one fails. A run that ends
+# without the bench's verdict is no catch, and neither is a patch that does
+# not apply. A patch without hunks leaves the copy as it is.
+TRIGGER_MUTANTS     ?= $(sort $(wildcard tests/mutants/trigger/*.patch))
+TRIGGER_MUTANT_OUT  ?= build/mutants/trigger
+TRIGGER_MUTANT_RUNS ?= trigger_edge edge_core_reset edge_ring_held edge_ring_reset edge_write ring
+define trigger_mutant_runs
+	test -n "$(strip $(1))" || { echo "no mutants given"; exit 1; }; \
+	caught=0; total=0; \
+	for patch in $(1); do \
+	    name=$$(basename $$patch .patch); \
+	    folder=$(2)/$$name; \
+	    total=$$((total + 1)); \
+	    rm -rf $$folder; \
+	    mkdir -p $$folder; \
+	    cp -r rtl $$folder/rtl; \
+	    if grep -q '^@@' $$patch && ! patch -d $$folder -p1 < $$patch > $$folder/patch.log 2>&1; then \
+	        echo "BROKEN $$name: the patch does not apply"; continue; \
+	    fi; \
+	    { cat $$folder/rtl/common.f $$folder/rtl/ihp.f | sed "s|^rtl/|$$folder/rtl/|"; \
+	      for file in $(BENCH_FILES); do echo $$file; done; } > $$folder/files.f; \
+	    verdict="SURVIVED $$name: $(3)"; \
+	    for run in $(3); do \
+	        $(call SIMULATE,$$folder/files.f,tfa_tb,+test=$$run +period_ns=10) > $$folder/$$run.log 2>&1 || true; \
+	        if grep -q '^BENCH PASS' $$folder/$$run.log; then continue; fi; \
+	        if grep -q '^BENCH FAIL' $$folder/$$run.log; then \
+	            verdict="CAUGHT $$name: $$run"; \
+	            caught=$$((caught + 1)); \
+	        else \
+	            verdict="BROKEN $$name: $$run ended without a verdict"; \
+	        fi; \
+	        break; \
+	    done; \
+	    echo "$$verdict"; \
+	done; \
+	echo "$$caught of $$total mutants caught"; \
+	test $$caught -eq $$total
+endef
+
+.PHONY: trigger-mutants trigger-mutants-fault
+trigger-mutants:
+	@$(call trigger_mutant_runs,$(TRIGGER_MUTANTS),$(TRIGGER_MUTANT_OUT),$(TRIGGER_MUTANT_RUNS))
+
+# The runner must fail on a patch that changes nothing, which no run can catch
+TRIGGER_MUTANT_FAULT := build/faults/trigger_mutants
+trigger-mutants-fault:
+	rm -rf $(TRIGGER_MUTANT_FAULT)
+	mkdir -p $(TRIGGER_MUTANT_FAULT)
+	echo '# deliberate test bug: none, the copy stays as it is' > $(TRIGGER_MUTANT_FAULT)/empty.patch
+	@if ( $(call trigger_mutant_runs,$(TRIGGER_MUTANT_FAULT)/empty.patch,$(TRIGGER_MUTANT_FAULT),trigger_edge) ) \
+	    > $(TRIGGER_MUTANT_FAULT)/runner.log 2>&1; then \
+	    cat $(TRIGGER_MUTANT_FAULT)/runner.log; echo "the mutant runner passed an empty patch"; exit 1; fi
+	cat $(TRIGGER_MUTANT_FAULT)/runner.log
+	grep -q '^SURVIVED empty: trigger_edge$$' $(TRIGGER_MUTANT_FAULT)/runner.log
+	grep -q '^0 of 1 mutants caught$$' $(TRIGGER_MUTANT_FAULT)/runner.log
+
 # ------------------------------------------------------------------ signoff --
 function:
 	signoff run signoff/tfa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -690,17 +752,12 @@ OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shi
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
               check-views-abstract check-views-abstract-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
+OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.
-# The frozen design and the ECO of change 1 are signed off side by side,
-# each with its own checks, once the frozen final database stands.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
-	$(MAKE) --no-print-directory -j 2 signoff-frozen eco-signoff
-
-.PHONY: signoff-frozen
-signoff-frozen: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
 	$(MAKE) --no-print-directory -j 1 $(OWN_CHECKS)
 	$(MAKE) --no-print-directory -j 1 reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
 	$(MAKE) --no-print-directory -j 1 power-sources
@@ -720,7 +777,7 @@ sky130-function: build/tfa_sky130/synth/tfa.v
 # Every step runs, and the last line counts them
 CI_STEPS := model function bench-all synth reset-domains reset-domains-fault place check-floorplan \
             check-floorplan-fault check-floorplan-order-fault equiv early scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130 \
-            mutant-proofs mutant-proofs-fault eco-function
+            mutant-proofs mutant-proofs-fault
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -735,8 +792,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/tfa build/tfa_sky130 build/stamps build/sim build/eco
-
-# ----------------------------------------------------------------- change 1 --
-# The copy that the ECO builds has no eco/ folder
--include eco/change1.mk eco/mutants.mk
+	rm -rf build/tfa build/tfa_sky130 build/stamps build/sim

@@ -139,7 +139,7 @@ set_false_path -hold -from $config_acknowledge -to $config_acknowledge_sync
 
 # Held configuration into the core copy, still until acknowledged
 set config_hold [get_cells u_registers.config_hold*]
-set core_copy   [get_cells {u_registers.cfg_module_id* u_registers.cfg_k_init*}]
+set core_copy   [get_cells {u_registers.cfg_module_id* u_registers.cfg_k_init* u_registers.cfg_trigger_edge*}]
 set_max_delay 10.000 -ignore_clock_latency -from $config_hold -to $core_copy
 set_false_path -hold -from $config_hold -to $core_copy
 

@@ -565,5 +565,6 @@ sky130 reference            Synthesized from the changed RTL; its link stream eq
 The ECO adds 16 cells beside the register file and view control, where decap
 cells made room, and no other cell of release 1.1 moves. The hand-off views of
 release 1.2 are written by the same ``make views``, run on the ECO layout in
-the patched copy of the sources (``build/eco/build/tfa/views/``). The views of
-release 1.1 are still built from the same commit (``build/tfa/views/``).
+the patched copy of the sources (``build/eco/build/tfa/views/``), at commit
+31157f7. The views of release 1.1 are built from the same commit
+(``build/tfa/views/``).

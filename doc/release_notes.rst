@@ -32,6 +32,12 @@ from the one of release 1.1 (``make eco-drc-clip``).
 The release commit adds to commit 073826c only documents, run records and that
 check of the changed region.
 
+The sign-off of releases 1.0 to 1.2 ran against the locked files of their
+time, which were the limits files only. The lock now also holds the testbench
+with change 1 and the expected test data, so a repeat of their sign-off at
+commits 3682309 and 31157f7 needs the lock of their time, and against the
+present lock it fails the lock check alone.
+
 1.1 Changes since release 1.1
 -----------------------------
 

@@ -1388,11 +1388,11 @@ Run                  Content
 
 The sign-off command allows at most twelve bench runs, which the runs of
 release 1.1 take (``random`` counts twice, once for each seed). The five new
-runs therefore form an extra bench of the sign-off configuration of the ECO.
-At a release an extra bench counts neither for coverage nor for mutants, so
-20 hand-made mutants of the new logic stand beside the command's own draw.
-Every one must be caught by these runs, which ``make eco-mutants`` checks
-(design review, CH-8). The runs of release 1.1 stay as they are and must
+runs therefore form an extra bench of the sign-off configuration. At a
+release an extra bench counts neither for coverage nor for mutants, so 20
+hand-made mutants of the new logic (``tests/mutants/trigger/``) stand beside
+the command's own draw. Every one must be caught by these runs, which
+``make trigger-mutants`` checks (design review, CH-8). The runs of release 1.1 stay as they are and must
 pass, except that the ``ring`` run takes 0x08 in place of 0x07 as its first
 unmapped address (design review, CH-7).
 
@@ -1470,10 +1470,14 @@ residual has at most 17 bits.
 =================================
 
 Release 1.2 lets the ring select the edge of ``angle_trigger`` that closes a
-view. Its RTL is that of release 1.1 with the patch of section 13.4, and the
-change is put into the routed layout of release 1.1 by a functional ECO, so
-that the placement, the clock trees and the closure of that layout stand.
-Release 1.1 is still built from the same sources without the patch.
+view. Its RTL is that of release 1.1 with the changes of section 13.4, and
+release 1.2 put the change into the routed layout of release 1.1 by a
+functional ECO, so that the placement, the clock trees and the closure of that
+layout stood. Both releases are built from commit 31157f7, where the change is
+still a patch applied to a copy of the sources. Since then the change is part
+of the sources, the testbench and the reference model, and every later
+implementation is built with it from synthesis on. Sections 13.5 and 13.6
+describe the ECO of release 1.2 and stay as its record.
 
 13.1 Register
 -------------
@@ -1553,10 +1557,11 @@ the ring's flush, so edges before that load are judged as rising edges
 13.4 Patch
 ----------
 
-The change is a patch of the RTL, the testbench, the reference model and the
-constraints of release 1.1 (``eco/change1.patch``), which make applies to a
-copy of the sources. It adds the registers given in the following table, and
-the write decode and read data bit of address 0x07 in the ring domain.
+The change touches the RTL, the testbench, the reference model and the
+constraints of release 1.1. At commit 31157f7 it is the patch
+``eco/change1.patch``, which make applies to a copy of the sources. It adds
+the registers given in the following table, and the write decode and read
+data bit of address 0x07 in the ring domain.
 
 ================================  ======================  =============  ============================================
 Register                          Clock                   Reset          Function

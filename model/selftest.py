@@ -11,8 +11,11 @@ import make_cases
 from tfa_decode import (BitReader, StreamError, decode_count, decode_frame,
                         decode_stream, read_hex, split_frames)
 from tfa_model import (BEAT_COUNT_MAX, BINS, COLUMNS, COUNT_MAX, COUNTS,
-                       ESCAPE_LENGTH, FLAG_FIRST, K_MAX, REGISTER_K_INIT,
-                       REGISTER_MODULE_ID, TileAggregator, accumulate,
+                       ESCAPE_LENGTH, FLAG_FIRST, ID_VALUE, K_MAX,
+                       REGISTER_K_INIT, REGISTER_LATE, REGISTER_LOST,
+                       REGISTER_MODULE_ID, REGISTER_SCRATCH, REGISTER_TRIG_CTRL,
+                       REGISTER_VIEWS, EdgeDetector,
+                       TileAggregator, accumulate,
                        beat_fields, code_counts, count_index, crc32_bytes,
                        crc32_words, frame_view, golomb_rice_code, link_word,
                        make_beat, med_predict, next_k, pack_codes, prediction,
@@ -340,6 +343,124 @@ def case_files_decode_as_stream():
         _, _, stream = read_case(name)
         flags = [frame.flags for frame in decode_stream(stream)]
         expect(flags == [FLAG_FIRST] + [0] * (len(flags) - 1), "%s flags" % name)
+
+# ---------------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------------
+
+@test
+def register_map():
+    model = TileAggregator()
+    defaults = [ID_VALUE, 0x00, 0x02, 0x00, 0x00, 0x00, 0x00, 0x00]
+    expect([model.read_register(address) for address in range(8)] == defaults,
+           "reset values")
+    for address in range(8):
+        model.write_register(address, 0xFF)
+    expect([model.read_register(address) for address in range(8)]
+           == [ID_VALUE, 0xFF, 0x1F, 0x00, 0x00, 0x00, 0xFF, 0x01],
+           "values after writing 0xff everywhere")
+    model.write_register(REGISTER_TRIG_CTRL, 0xFE)
+    expect(model.read_register(REGISTER_TRIG_CTRL) == 0x00, "EDGE follows bit 0 only")
+    for address in range(0x08, 0x80):
+        model.write_register(address, 0xFF)
+        expect(model.read_register(address) == 0x00, "unmapped %02x reads back" % address)
+    expect(model.read_register(REGISTER_SCRATCH) == 0xFF and
+           model.read_register(REGISTER_TRIG_CTRL) == 0x00, "unmapped write landed")
+
+
+@test
+def register_resets():
+    model = TileAggregator()
+    model.write_register(REGISTER_MODULE_ID, 0x5C)
+    model.write_register(REGISTER_TRIG_CTRL, 0x01)
+    model.close()
+    model.core_reset()
+    expect(model.read_register(REGISTER_TRIG_CTRL) == 0x01 and
+           model.read_register(REGISTER_MODULE_ID) == 0x5C, "core reset cleared a ring register")
+    expect(model.read_register(REGISTER_VIEWS) == 0x00, "core reset kept VIEWS")
+    model.close()
+    model.ring_reset()
+    expect(model.read_register(REGISTER_TRIG_CTRL) == 0x00 and
+           model.read_register(REGISTER_MODULE_ID) == 0x00, "ring reset kept a ring register")
+    expect(model.read_register(REGISTER_VIEWS) == 0x01, "ring reset changed VIEWS")
+
+@test
+def status_counters():
+    model = TileAggregator()
+    for _ in range(300):
+        model.lose_trigger()
+    model.close(late=True)
+    expect([model.read_register(address)
+            for address in (REGISTER_VIEWS, REGISTER_LATE, REGISTER_LOST)] == [1, 1, 0xFF],
+           "counters after 300 lost triggers and a late close")
+
+# ---------------------------------------------------------------------------
+# Trigger edge
+# ---------------------------------------------------------------------------
+
+def closes(detector, levels):
+    return [detector.sample(level) for level in levels]
+
+
+@test
+def edge_select():
+    for edge, wanted in ((0, [False, False, True, False, False, False, True]),
+                         (1, [False, False, False, False, True, False, False])):
+        detector = EdgeDetector()
+        detector.load(edge)
+        expect(closes(detector, [0, 0, 1, 1, 0, 0, 1]) == wanted, "EDGE %d" % edge)
+
+
+@test
+def edge_change_while_steady():
+    for level in (0, 1):
+        detector = EdgeDetector()
+        detector.load(0)
+        seen = closes(detector, [level] * 3)
+        detector.load(1)
+        seen += closes(detector, [level] * 3)
+        detector.load(0)
+        seen += closes(detector, [level] * 3)
+        expect(not any(seen), "change of EDGE with the trigger at %d closed a view" % level)
+
+
+@test
+def edge_judged_once():
+    detector = EdgeDetector()
+    detector.load(0)
+    seen = closes(detector, [0, 1])
+    detector.load(1)
+    seen += closes(detector, [1, 1, 0])
+    expect(seen == [False, True, False, False, True], "rise then fall under a new EDGE")
+
+
+@test
+def edge_disarmed_after_core_reset():
+    model = TileAggregator()
+    model.write_register(REGISTER_TRIG_CTRL, 1)
+    model.load_core_copy()
+    model.core_reset()
+    seen = [model.trigger(level) for level in (0, 1, 1, 0, 0, 1)]
+    expect(not any(seen), "an edge closed a view while disarmed")
+    model.load_core_copy()
+    seen = [model.trigger(level) for level in (1, 1, 0, 1)]
+    expect(seen == [False, False, True, False], "falling edge after arming")
+    for level in (0, 1):
+        model.core_reset()
+        model.trigger(level)
+        model.load_core_copy()
+        expect(not model.trigger(level), "trigger at %d when the detector arms" % level)
+
+
+@test
+def edge_armed_by_ring_reset():
+    model = TileAggregator()
+    model.write_register(REGISTER_TRIG_CTRL, 1)
+    model.ring_reset()
+    model.core_reset()
+    model.detector.ring_flush_seen()
+    seen = [model.trigger(level) for level in (1, 0, 1, 0)]
+    expect(seen == [False, False, True, False], "rising edge with the ring held in reset")
 
 # ---------------------------------------------------------------------------
 # Broken streams

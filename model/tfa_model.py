@@ -19,8 +19,19 @@ FLAG_FIRST = 0x01
 FLAG_LATE  = 0x02
 FLAG_LOST  = 0x04
 
+REGISTER_ID        = 0x00
 REGISTER_MODULE_ID = 0x01
 REGISTER_K_INIT    = 0x02
+REGISTER_VIEWS     = 0x03
+REGISTER_LATE      = 0x04
+REGISTER_LOST      = 0x05
+REGISTER_SCRATCH   = 0x06
+REGISTER_TRIG_CTRL = 0x07
+REGISTER_LAST      = 0x7F
+
+ID_VALUE       = 0x7A
+K_INIT_DEFAULT = 0x02
+COUNTER_MAX    = 0xFF
 
 # ---------------------------------------------------------------------------
 # Beats and accumulation
@@ -224,26 +235,94 @@ def frame_view(counts, module_id, view_number, flags, k_init):
             + [link_word(trailer, last=True)])
 
 # ---------------------------------------------------------------------------
+# Trigger edge detector
+# ---------------------------------------------------------------------------
+
+class EdgeDetector:
+    """Synchronized trigger samples, one a core cycle, from a core reset on."""
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.edge = 0
+        self.armed = False
+        self.previous = None
+
+    # Load of the core copy, or the ring side seen in reset or flushing
+    def load(self, edge):
+        self.edge = edge & 1
+        self.armed = True
+
+    def ring_flush_seen(self):
+        self.armed = True
+
+    def sample(self, level):
+        previous = self.previous
+        self.previous = level & 1
+        if not self.armed or previous is None or previous == self.previous:
+            return False
+        return self.previous == (0 if self.edge else 1)
+
+# ---------------------------------------------------------------------------
 # Block
 # ---------------------------------------------------------------------------
 
 class TileAggregator:
     def __init__(self):
-        self.module_id = 0x00
-        self.k_init_register = 0x02
+        self.ring_reset()
+        self.detector = EdgeDetector()
         self.core_reset()
 
+    def ring_reset(self):
+        self.module_id = 0x00
+        self.k_init_register = K_INIT_DEFAULT
+        self.scratch = 0x00
+        self.trigger_edge = 0
+
+    # The core copy is reloaded from the ring registers after the release
     def core_reset(self):
         self.counts = [0] * COUNTS
         self.closed_counts = None
         self.view_number = 0
         self.first = True
+        self.views = 0
+        self.late = 0
+        self.lost = 0
+        self.detector.core_reset()
 
     def write_register(self, address, value):
         if address == REGISTER_MODULE_ID:
             self.module_id = value & 0xFF
         elif address == REGISTER_K_INIT:
             self.k_init_register = value & 0x1F
+        elif address == REGISTER_SCRATCH:
+            self.scratch = value & 0xFF
+        elif address == REGISTER_TRIG_CTRL:
+            self.trigger_edge = value & 0x01
+
+    def read_register(self, address):
+        values = {
+            REGISTER_ID: ID_VALUE,
+            REGISTER_MODULE_ID: self.module_id,
+            REGISTER_K_INIT: self.k_init_register,
+            REGISTER_VIEWS: self.views,
+            REGISTER_LATE: self.late,
+            REGISTER_LOST: self.lost,
+            REGISTER_SCRATCH: self.scratch,
+            REGISTER_TRIG_CTRL: self.trigger_edge,
+        }
+        return values.get(address & REGISTER_LAST, 0)
+
+    def load_core_copy(self):
+        self.detector.load(self.trigger_edge)
+
+    # True when the sample starts a close
+    def trigger(self, level):
+        return self.detector.sample(level)
+
+    def lose_trigger(self):
+        self.lost = min(self.lost + 1, COUNTER_MAX)
 
     def beat(self, data):
         pixel, _, beat_counts = beat_fields(data)
@@ -260,4 +339,7 @@ class TileAggregator:
         self.counts = [0] * COUNTS
         self.view_number = (self.view_number + 1) & 0xFFFF
         self.first = False
+        self.views = (self.views + 1) & 0xFF
+        if late:
+            self.late = min(self.late + 1, COUNTER_MAX)
         return frame

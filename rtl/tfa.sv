@@ -87,6 +87,9 @@ module tfa #(
   logic [4:0]   view_k_init;
   logic [7:0]   cfg_module_id;
   logic [4:0]   cfg_k_init;
+  logic         cfg_trigger_edge;
+  logic         cfg_loaded;
+  logic         ring_reset_seen;
   logic [7:0]   status_views;
   logic [7:0]   status_late;
   logic [7:0]   status_lost;
@@ -335,6 +338,9 @@ module tfa #(
     .view_done       (view_done),
     .cfg_module_id   (cfg_module_id),
     .cfg_k_init      (cfg_k_init),
+    .cfg_trigger_edge (cfg_trigger_edge),
+    .cfg_loaded      (cfg_loaded),
+    .ring_reset_seen (ring_reset_seen),
     .view_number     (view_number),
     .view_flags      (view_flags),
     .view_module_id  (view_module_id),
@@ -495,6 +501,9 @@ module tfa #(
     .reg_read_data  (reg_read_data),
     .cfg_module_id  (cfg_module_id),
     .cfg_k_init     (cfg_k_init),
+    .cfg_trigger_edge (cfg_trigger_edge),
+    .cfg_loaded     (cfg_loaded),
+    .ring_reset_seen (ring_reset_seen),
     .status_views   (status_views),
     .status_late    (status_late),
     .status_lost    (status_lost)

@@ -17,7 +17,8 @@ module tfa_flush #(
 
   // own side
   output logic flushing,
-  output logic clear
+  output logic clear,
+  output logic other_flushing
 );
 
   logic       other_request_synced;
@@ -79,5 +80,7 @@ module tfa_flush #(
                  (request & listening & other_acknowledge_synced);
 
   assign flushing = request | other_request_synced | acknowledge | acknowledge_last;
+
+  assign other_flushing = other_request_synced;
 
 endmodule

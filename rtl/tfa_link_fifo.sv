@@ -52,7 +52,8 @@ module tfa_link_fifo (
     .request           (core_request),
     .acknowledge       (core_acknowledge),
     .flushing          (core_flushing),
-    .clear             (core_clear)
+    .clear             (core_clear),
+    .other_flushing    ()
   );
 
   tfa_flush #(
@@ -65,7 +66,8 @@ module tfa_link_fifo (
     .request           (link_request),
     .acknowledge       (link_acknowledge),
     .flushing          (link_flushing),
-    .clear             (link_clear)
+    .clear             (link_clear),
+    .other_flushing    ()
   );
 
   // ---------------------------------------------------------------------------

@@ -18,6 +18,9 @@ module tfa_registers (
   // core copy of the configuration
   output logic [7:0] cfg_module_id,
   output logic [4:0] cfg_k_init,
+  output logic       cfg_trigger_edge,
+  output logic       cfg_loaded,
+  output logic       ring_reset_seen,
 
   // core status counters
   input  logic [7:0] status_views,
@@ -32,6 +35,7 @@ module tfa_registers (
   localparam logic [6:0] ADDRESS_LATE      = 7'h04;
   localparam logic [6:0] ADDRESS_LOST      = 7'h05;
   localparam logic [6:0] ADDRESS_SCRATCH   = 7'h06;
+  localparam logic [6:0] ADDRESS_TRIG_CTRL = 7'h07;
 
   localparam logic [7:0] BLOCK_ID          = 8'h7a;
   localparam logic [7:0] MODULE_ID_DEFAULT = 8'h00;
@@ -45,6 +49,7 @@ module tfa_registers (
   logic [7:0] module_id;
   logic [4:0] k_init;
   logic [7:0] scratch;
+  logic       trigger_edge;
   logic       write_clk;
   logic       write_clock_enable;
 
@@ -65,11 +70,13 @@ module tfa_registers (
       module_id <= MODULE_ID_DEFAULT;
       k_init <= K_INIT_DEFAULT;
       scratch <= 8'h00;
+      trigger_edge <= 1'b0;
     end else begin
       case (reg_address)
         ADDRESS_MODULE_ID: module_id <= reg_write_data;
         ADDRESS_K_INIT:    k_init <= reg_write_data[4:0];
         ADDRESS_SCRATCH:   scratch <= reg_write_data;
+        ADDRESS_TRIG_CTRL: trigger_edge <= reg_write_data[0];
         default:           ;
       endcase
     end
@@ -92,6 +99,7 @@ module tfa_registers (
       ADDRESS_LATE:      reg_read_data = late_snapshot;
       ADDRESS_LOST:      reg_read_data = lost_snapshot;
       ADDRESS_SCRATCH:   reg_read_data = scratch;
+      ADDRESS_TRIG_CTRL: reg_read_data = {7'b0000000, trigger_edge};
       default:           reg_read_data = 8'h00;
     endcase
   end
@@ -123,7 +131,8 @@ module tfa_registers (
     .request           (ring_request),
     .acknowledge       (ring_acknowledge),
     .flushing          (ring_flushing),
-    .clear             (ring_clear)
+    .clear             (ring_clear),
+    .other_flushing    ()
   );
 
   tfa_flush #(
@@ -136,7 +145,8 @@ module tfa_registers (
     .request           (core_request),
     .acknowledge       (core_acknowledge),
     .flushing          (core_flushing),
-    .clear             (core_clear)
+    .clear             (core_clear),
+    .other_flushing    (ring_reset_seen)
   );
 
   // ---------------------------------------------------------------------------
@@ -152,7 +162,7 @@ module tfa_registers (
   logic        config_request_synced;
   logic        config_acknowledge_synced;
   logic        config_start;
-  logic [12:0] config_hold;
+  logic [13:0] config_hold;
   logic [4:0]  held_k_init;
 
   tfa_sync u_config_acknowledge_sync (
@@ -185,7 +195,7 @@ module tfa_registers (
 
   always_ff @(posedge clk_ring) begin
     if (config_start) begin
-      config_hold <= {module_id, k_init};
+      config_hold <= {trigger_edge, module_id, k_init};
     end
   end
 
@@ -207,13 +217,17 @@ module tfa_registers (
   // values above 16 are taken as 16
   assign held_k_init = (config_hold[4:0] > K_LIMIT) ? K_LIMIT : config_hold[4:0];
 
+  assign cfg_loaded = ~core_flushing & (config_request_synced != config_acknowledge);
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_module_id <= MODULE_ID_DEFAULT;
       cfg_k_init <= K_INIT_DEFAULT;
-    end else if (!core_flushing && config_request_synced != config_acknowledge) begin
+      cfg_trigger_edge <= 1'b0;
+    end else if (cfg_loaded) begin
       cfg_module_id <= config_hold[12:5];
       cfg_k_init <= held_k_init;
+      cfg_trigger_edge <= config_hold[13];
     end
   end
 

@@ -24,6 +24,9 @@ module tfa_view_ctrl (
   // configuration and view information
   input  logic [7:0]  cfg_module_id,
   input  logic [4:0]  cfg_k_init,
+  input  logic        cfg_trigger_edge,
+  input  logic        cfg_loaded,
+  input  logic        ring_reset_seen,
   output logic [15:0] view_number,
   output logic [7:0]  view_flags,
   output logic [7:0]  view_module_id,
@@ -38,7 +41,10 @@ module tfa_view_ctrl (
   logic        trigger_sync;
   logic        trigger_previous;
   logic [1:0]  trigger_warmup;
-  logic        trigger_rise;
+  logic        trigger_armed;
+  logic        trigger_now;
+  logic        trigger_before;
+  logic        trigger_edge;
 
   logic        close_pending;
   logic        close_waited;
@@ -76,7 +82,22 @@ module tfa_view_ctrl (
     end
   end
 
-  assign trigger_rise = (trigger_warmup == 2'd3) & trigger_sync & ~trigger_previous;
+  // After a core reset no edge is judged until the core copy of EDGE has
+  // loaded, since the ring may hold the falling edge. A ring side in reset
+  // holds the default, as the core copy does, so the detector arms then too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_armed <= 1'b0;
+    end else if (cfg_loaded | ring_reset_seen) begin
+      trigger_armed <= 1'b1;
+    end
+  end
+
+  // With EDGE at 1 both samples are inverted, so a falling edge closes and
+  // a change of EDGE alone never makes an edge
+  assign trigger_now    = trigger_sync ^ cfg_trigger_edge;
+  assign trigger_before = trigger_previous ^ cfg_trigger_edge;
+  assign trigger_edge   = trigger_armed & (trigger_warmup == 2'd3) & trigger_now & ~trigger_before;
 
   // ---------------------------------------------------------------------------
   // Close and swap
@@ -89,7 +110,7 @@ module tfa_view_ctrl (
   assign close_now = close_pending & accumulation_idle & ~stream_active;
 
   // ready falls in the cycle after the edge is seen
-  assign accept_enable = ~close_pending & ~trigger_rise & cleared;
+  assign accept_enable = ~close_pending & ~trigger_edge & cleared;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,7 +127,7 @@ module tfa_view_ctrl (
         accumulate_half <= ~accumulate_half;
         stream_active   <= 1'b1;
       end else begin
-        if (trigger_rise)
+        if (trigger_edge)
           close_pending <= 1'b1;
         if (close_pending & accumulation_idle & stream_active)
           close_waited <= 1'b1;
@@ -137,10 +158,10 @@ module tfa_view_ctrl (
       first_pending    <= 1'b0;
       lost_pending     <= 1'b0;
       view_number      <= next_view_number;
-      view_flags       <= {5'b00000, lost_pending | trigger_rise, close_waited, first_pending};
+      view_flags       <= {5'b00000, lost_pending | trigger_edge, close_waited, first_pending};
       view_module_id   <= cfg_module_id;
       view_k_init      <= (cfg_k_init > 5'd16) ? 5'd16 : cfg_k_init;
-    end else if (close_pending & trigger_rise) begin
+    end else if (close_pending & trigger_edge) begin
       lost_pending <= 1'b1;
     end
   end
@@ -156,7 +177,7 @@ module tfa_view_ctrl (
     end else begin
       if (close_now & close_waited & (status_late != 8'hFF))
         status_late <= status_late + 8'd1;
-      if (close_pending & trigger_rise & (status_lost != 8'hFF))
+      if (close_pending & trigger_edge & (status_lost != 8'hFF))
         status_lost <= status_lost + 8'd1;
     end
   end

@@ -73,6 +73,14 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=packer +activity", "+test=link_reset +activity",
              "+test=core_reset +activity", "+test=beats +activity"]
 
+# Runs of the trigger edge select, beyond the bench's twelve
+[[extra_bench]]
+top       = "tfa_tb"
+files     = ["tb/tfa_tb_pkg.sv", "tb/tfa_tb_ring_master.sv", "tb/tfa_tb_link_sink.sv", "tb/tfa_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=trigger_edge", "+test=edge_write", "+test=edge_core_reset",
+             "+test=edge_ring_held", "+test=edge_ring_reset"]
+
 # ===========================================================================
 # Clock-domain crossings
 # ===========================================================================

@@ -19,3 +19,11 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # Line buffers, two per wrapper
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# Runs of the trigger edge select, beyond the bench's twelve
+[[extra_bench]]
+top       = "tfa_tb"
+files     = ["tb/tfa_tb_pkg.sv", "tb/tfa_tb_ring_master.sv", "tb/tfa_tb_link_sink.sv", "tb/tfa_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=trigger_edge", "+test=edge_write", "+test=edge_core_reset",
+             "+test=edge_ring_held", "+test=edge_ring_reset"]

@@ -299,6 +299,37 @@ module tfa_tb;
   int      idle_windows       = 0;
   int      access_checks      = 0;
 
+  // Trigger edge select. A level change of the trigger must close a view,
+  // must not, or may do either; with a close pending, ready is already 0.
+  localparam int  EDGE_CLOSES      = 0;
+  localparam int  EDGE_IGNORED     = 1;
+  localparam int  EDGE_EITHER      = 2;
+  localparam int  EDGE_PENDING     = 3;
+
+  // The detector arms at most 16 ring cycles after the later release, and
+  // within 8 core cycles of the core release while the ring reset is held
+  localparam real ARM_BOUND_NS     = 16.0 * RING_PERIOD;
+  localparam int  ARM_HELD_CYCLES  = 8;
+
+  // An edge on the pin this soon after a core release is judged before the
+  // core side's flush can end (its hold-off alone is 12 core cycles), so
+  // no load of the core copy can have armed the detector
+  localparam real DISARMED_EDGE_NS = 40.0;
+
+  // A write of EDGE is taken by edges from 1 us after its packet on
+  localparam real EDGE_TAKEN_NS    = 1000.0;
+
+  // Cycles watched for a close that must not come, and after a write
+  localparam int  EDGE_WATCH_CYCLES = 40;
+  localparam int  EDGE_WRITE_CYCLES = 120;
+
+  realtime core_release_ns    = 0.0;
+  realtime ring_release_ns    = 0.0;
+  bit      edge_closed        = 0;
+
+  // EDGE of the workload run, from +trigger_edge
+  int      trigger_edge       = 0;
+
   initial begin
     for (int port = 0; port < 4; port++) begin
       ro_data[port]     = 64'h0;
@@ -672,6 +703,36 @@ module tfa_tb;
     repeat (4) @(posedge clk_core);
   endtask
 
+  // The same pulse with EDGE 1 and the ports idle. Every ready must stay
+  // high through the rise and fall within READY_FALL_LIMIT edges of the fall.
+  task automatic pulse_falling(int high_cycles = 6);
+    int rise_edge = 0;
+    int fall_edge = 0;
+    wait_ready_high("trigger pulse with EDGE 1");
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    angle_trigger = 1'b1;
+    for (int number = 1; number <= high_cycles; number++) begin
+      @(negedge clk_core);
+      if (ro_ready === 4'b0000 && rise_edge == 0)
+        rise_edge = number;
+      @(posedge clk_core);
+    end
+    #(core_period * 0.61);
+    angle_trigger = 1'b0;
+    for (int number = 1; number <= READY_FALL_LIMIT && fall_edge == 0; number++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      if (ro_ready === 4'b0000)
+        fall_edge = number;
+    end
+    if (rise_edge != 0)
+      fail($sformatf("rising edge with EDGE 1 closed a view (ready fell at edge %0d)", rise_edge));
+    if (fall_edge == 0)
+      fail($sformatf("falling edge with EDGE 1 closed no view (ro_ready %b at edge %0d)",
+                     ro_ready, READY_FALL_LIMIT));
+  endtask
+
   // A trigger that must close the open view, after the previous stream unless late
   task automatic op_close_view(int case_view, int extra_flags);
     view_expect_t view;
@@ -710,7 +771,10 @@ module tfa_tb;
     open_slot = (open_slot + 1) % SLOTS;
     clear_slot(open_slot);
 
-    pulse_trigger();
+    if (trigger_edge == 1)
+      pulse_falling();
+    else
+      pulse_trigger();
     wait_cycles(QUIET_CYCLES);
     trigger_window = 0;
   endtask
@@ -917,6 +981,184 @@ module tfa_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Trigger edge select
+  // ---------------------------------------------------------------------------
+  // A close that the bench has seen or will see, with the tally moved on
+  function automatic void expect_view(int extra_flags, bit droppable);
+    view_expect_t view;
+    view.number      = next_view_number;
+    view.flags       = (first_view ? FLAG_FIRST : 0) | extra_flags;
+    view.module_id   = cfg_module_id;
+    view.k_init      = (cfg_k_init > 16) ? 16 : cfg_k_init;
+    view.case_view   = -1;
+    view.droppable   = droppable;
+    view.slot        = open_slot;
+    view.probe_pixel = 0;
+    view.probe_count = 0;
+    if (expected_views.size() >= SLOTS - 2)
+      fail("too many views outstanding on the link");
+    expected_views.push_back(view);
+    next_view_number = (next_view_number + 1) % 65536;
+    first_view       = 0;
+    views_closed++;
+    closes_since_idle++;
+    if ((extra_flags & FLAG_LATE) != 0)
+      late_closes++;
+    view_first_accept = -1;
+    view_last_accept  = -1;
+    open_slot = (open_slot + 1) % SLOTS;
+    clear_slot(open_slot);
+  endfunction
+
+  // A close that may come, kept or taken back once it is known
+  function automatic void settle_view(int outcome, bit closed, string name);
+    view_expect_t view;
+    if (outcome == EDGE_CLOSES && !closed)
+      fail($sformatf("%s closed no view", name));
+    if (outcome == EDGE_IGNORED && closed)
+      fail($sformatf("%s closed a view", name));
+    if (outcome == EDGE_EITHER && closed) begin
+      foreach (expected_views[i])
+        if (expected_views[i].number == (next_view_number + 65535) % 65536)
+          expected_views[i].droppable = 0;
+    end else if (outcome != EDGE_IGNORED && !closed && expected_views.size() > 0) begin
+      view             = expected_views.pop_back();
+      next_view_number = view.number;
+      first_view       = (view.flags & FLAG_FIRST) != 0;
+      open_slot        = view.slot;
+      views_closed--;
+      closes_since_idle--;
+    end
+  endfunction
+
+  // Every ready falls for a close within READY_FALL_LIMIT edges of the
+  // trigger. The ports are idle, so nothing else lowers all four.
+  task automatic watch_close(int outcome, int extra_flags, string name);
+    int fall_edge = 0;
+    for (int number = 1; number <= EDGE_WATCH_CYCLES && fall_edge == 0; number++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      if (ro_ready === 4'b0000)
+        fall_edge = number;
+    end
+    edge_closed = fall_edge != 0;
+    if (outcome == EDGE_CLOSES && !edge_closed)
+      fail($sformatf("%s closed no view (ro_ready %b)", name, ro_ready));
+    else if (outcome == EDGE_CLOSES && fall_edge > READY_FALL_LIMIT)
+      fail($sformatf("%s: ready fell only at edge %0d", name, fall_edge));
+    if (outcome == EDGE_IGNORED && edge_closed)
+      fail($sformatf("%s closed a view (ready fell at edge %0d)", name, fall_edge));
+    if (outcome == EDGE_EITHER && edge_closed)
+      note($sformatf("%s closed a view", name));
+    else if (outcome == EDGE_EITHER)
+      note($sformatf("%s closed no view", name));
+    if (edge_closed)
+      expect_view(extra_flags, 0);
+  endtask
+
+  task automatic wait_ready_high(string name, int limit = 200000);
+    int waited = 0;
+    while (ro_ready !== 4'b1111) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%s: ro_ready %b after %0d cycles", name, ro_ready, limit));
+        conclude();
+      end
+    end
+  endtask
+
+  // The trigger to a level at a phase of the core period, with the ports
+  // idle. A close that must not be late waits for the previous stream.
+  task automatic op_trigger_to(int level, int phase_permille, int outcome, int extra_flags,
+                               string name);
+    op_wait_ports_idle();
+    if ((outcome == EDGE_CLOSES || outcome == EDGE_EITHER) && (extra_flags & FLAG_LATE) == 0)
+      op_wait_views_done();
+    if (outcome != EDGE_PENDING)
+      wait_ready_high(name);
+    if (angle_trigger === level[0])
+      fail($sformatf("%s: the trigger is already at %0d", name, level));
+    @(posedge clk_core);
+    #(core_period * real'(phase_permille) / 1000.0);
+    angle_trigger = level[0];
+    if (outcome == EDGE_PENDING)
+      wait_cycles(EDGE_WATCH_CYCLES);
+    else
+      watch_close(outcome, extra_flags, name);
+  endtask
+
+  // No close while the trigger stays where it is
+  task automatic op_expect_open(int cycles, string name);
+    for (int number = 0; number < cycles; number++) begin
+      @(negedge clk_core);
+      if (ro_ready === 4'b0000) begin
+        fail($sformatf("%s: every ready fell with the trigger steady at %0d", name,
+                       angle_trigger));
+        expect_view(0, 0);
+        return;
+      end
+    end
+  endtask
+
+  // A write of EDGE with the trigger moved to its other level offset_ns
+  // after the stop takes the packet's last byte, or at the ring edge that
+  // takes its first byte when offset_ns is negative
+  task automatic op_edge_write(int edge_value, int offset_ns, int outcome, string name);
+    int      tag;
+    realtime change_ns;
+    op_wait_ports_idle();
+    if (outcome != EDGE_IGNORED)
+      op_wait_views_done();
+    wait_ready_high(name);
+    tag = ring.queue_packet(8'h00, 8'h87, 8'(edge_value));
+    ring.taken_ns[tag % 256] = 0.0;
+    if (offset_ns < 0) begin
+      @(posedge clk_ring);
+      @(posedge clk_ring);
+    end else begin
+      while (ring.taken_ns[tag % 256] == 0.0)
+        @(negedge clk_ring);
+      if (ring.taken_ns[tag % 256] + real'(offset_ns) < $realtime)
+        fail($sformatf("%s: the trigger cannot move %0d ns after the packet", name, offset_ns));
+      else
+        #(ring.taken_ns[tag % 256] + real'(offset_ns) - $realtime);
+    end
+    change_ns     = $realtime;
+    angle_trigger = !angle_trigger;
+    watch_close(outcome, 0, name);
+    ring.wait_tag(tag);
+    if (offset_ns < 0 && change_ns >= ring.taken_ns[tag % 256])
+      fail($sformatf("%s: the trigger moved %0.1f ns after the packet ended", name,
+                     change_ns - ring.taken_ns[tag % 256]));
+  endtask
+
+  // A trigger move at a given time while the core clears its view buffers,
+  // where ready is 0 and only the stream and the counters show a close
+  task automatic move_at(realtime at_ns, int outcome, string name);
+    if (at_ns < $realtime)
+      fail($sformatf("%s comes %0.1f ns late", name, $realtime - at_ns));
+    else
+      #(at_ns - $realtime);
+    if (outcome != EDGE_IGNORED)
+      expect_view(0, outcome == EDGE_EITHER);
+    angle_trigger = !angle_trigger;
+  endtask
+
+  // Views closed since the core reset, once the clear is over
+  task automatic read_views(output bit closed, input string name);
+    logic [7:0] views;
+    wait_ready_high(name, 4000);
+    ring.idle(16);
+    ring.read(7'h03, views);
+    ring.read_expect(7'h04, 8'h00, "LATE after a release");
+    ring.read_expect(7'h05, 8'h00, "LOST after a release");
+    if (views > 8'h01)
+      fail($sformatf("%s: VIEWS reads %0d", name, views));
+    closed = views == 8'h01;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
   task automatic start_run(string case_name, bit trigger_at_release = 0);
@@ -976,7 +1218,8 @@ module tfa_tb;
   task automatic core_reset_end();
     @(posedge clk_core);
     #(core_period * 0.29);
-    rst_core_n = 1'b1;
+    rst_core_n      = 1'b1;
+    core_release_ns = $realtime;
   endtask
 
   // Asserted between clk_core edges, where the domain monitors see a core
@@ -1014,7 +1257,8 @@ module tfa_tb;
   task automatic ring_reset_end();
     @(posedge clk_ring);
     #(RING_PERIOD * 0.66);
-    rst_ring_n = 1'b1;
+    rst_ring_n      = 1'b1;
+    ring_release_ns = $realtime;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1082,6 +1326,9 @@ module tfa_tb;
   localparam int OP_CLOSE_LIVE   = 12;
   localparam int OP_COUNTERS     = 13;
   localparam int OP_CLOSE_SEEN   = 14;
+  localparam int OP_TRIGGER_TO   = 15;
+  localparam int OP_EXPECT_OPEN  = 16;
+  localparam int OP_EDGE_WRITE   = 17;
 
   int         op_code    = 0;
   int         op_args [3];
@@ -1117,6 +1364,10 @@ module tfa_tb;
       OP_CLOSE_LIVE:  op_close_live();
       OP_COUNTERS:    op_expect_counters(op_args[0], op_args[1], op_args[2]);
       OP_CLOSE_SEEN:  op_close_observed(op_args[0]);
+      OP_TRIGGER_TO:  op_trigger_to(op_args[0], op_args[1], op_args[2] % 16, op_args[2] / 16,
+                                    op_text);
+      OP_EXPECT_OPEN: op_expect_open(op_args[0], op_text);
+      OP_EDGE_WRITE:  op_edge_write(op_args[0], op_args[1], op_args[2], op_text);
       default:        fail($sformatf("bench operation %0d unknown", op_code));
     endcase
     op_busy = 0;
@@ -1181,6 +1432,19 @@ module tfa_tb;
     perform(OP_RING_IDLE, cycles);
   endtask
 
+  task automatic trigger_to(int level, int phase_permille, int outcome, string name,
+                            int extra_flags = 0);
+    perform(OP_TRIGGER_TO, level, phase_permille, outcome + 16 * extra_flags, name);
+  endtask
+
+  task automatic expect_open(string name, int cycles = EDGE_WRITE_CYCLES);
+    perform(OP_EXPECT_OPEN, cycles, 0, 0, name);
+  endtask
+
+  task automatic edge_write(int edge_value, int offset_ns, int outcome, string name);
+    perform(OP_EDGE_WRITE, edge_value, offset_ns, outcome, name);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -1188,6 +1452,14 @@ module tfa_tb;
   // Sustained workload, a trigger every 10,000 cycles, previous view draining
   task automatic run_workload();
     longint trigger_cycle;
+
+    // falling edge selected with the trigger low, taken 1 us after the packet
+    if (trigger_edge == 1) begin
+      ring_write(7'h07, 8'h01);
+      #(EDGE_TAKEN_NS);
+      ring_expect(7'h07, 8'h01, "TRIG_CTRL");
+    end
+
     measure_accumulate = 1;
     measure_stream     = 1;
     coder_view_ns      = 4096.0 * core_period;
@@ -1501,7 +1773,7 @@ module tfa_tb;
     ring_expect(7'h03, 8'h00, "VIEWS after a write");
     ring_expect(7'h04, 8'h00, "LATE after a write");
     ring_expect(7'h05, 8'h00, "LOST after a write");
-    for (int address = 7; address < 128; address += 15) begin
+    for (int address = 8; address < 128; address += 15) begin
       ring_write(7'(address), 8'hFF);
       ring_expect(7'(address), 8'h00, "unmapped");
     end
@@ -1758,6 +2030,415 @@ module tfa_tb;
     check_status();
   endtask
 
+  // Register 0x07, then edges of both directions under both settings, EDGE
+  // changes with the trigger steady, and late and lost falling edges
+  task automatic run_trigger_edge();
+    feed_view(0, FEED_SPREAD);
+    close_view(-1);
+
+    // TRIG_CTRL keeps bit 0 alone, and 0x08 is unmapped
+    ring_expect(7'h07, 8'h00, "TRIG_CTRL");
+    ring_write(7'h07, 8'hFF);
+    ring_expect(7'h07, 8'h01, "TRIG_CTRL after writing ff");
+    ring_write(7'h07, 8'hFE);
+    ring_expect(7'h07, 8'h00, "TRIG_CTRL after writing fe");
+    ring_write(7'h07, 8'h01);
+    ring_write(7'h08, 8'hFF);
+    ring_expect(7'h08, 8'h00, "unmapped 0x08");
+    ring_expect(7'h07, 8'h01, "TRIG_CTRL after a write to 0x08");
+    ring_write(7'h06, 8'hFE);
+    ring_expect(7'h07, 8'h01, "TRIG_CTRL after a SCRATCH write");
+    ring_write(7'h07, 8'h00, 8'h01);
+    ring_expect(7'h07, 8'h01, "TRIG_CTRL after a write for another stop");
+    ring_write(7'h07, 8'h00);
+    ring_expect(7'h06, 8'hFE, "SCRATCH after a TRIG_CTRL write");
+    ring_expect(7'h07, 8'h00, "TRIG_CTRL");
+    ring_write(7'h08, 8'h01);
+    ring_expect(7'h07, 8'h00, "TRIG_CTRL after a write to 0x08");
+    ring_expect(7'h08, 8'h00, "unmapped 0x08");
+    ring_write(7'h06, 8'h00);
+    ring_expect(7'h01, 8'(case_module_id), "MODULE_ID");
+    ring_expect(7'h02, 8'(case_k_init), "K_INIT");
+
+    // falling edges close with EDGE 1, rising ones do not
+    ring_write(7'h07, 8'h01);
+    expect_open("EDGE 1 written with the trigger low");
+    feed_view(1, FEED_SPREAD);
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge with EDGE 1");
+    trigger_to(0, 620, EDGE_CLOSES, "falling edge with EDGE 1");
+    feed_view(2, FEED_SPREAD);
+    trigger_to(1, 50, EDGE_IGNORED, "rising edge with EDGE 1");
+    trigger_to(0, 930, EDGE_CLOSES, "falling edge with EDGE 1");
+
+    // EDGE changes with the trigger steady low, then steady high
+    ring_write(7'h07, 8'h00);
+    expect_open("EDGE 0 written with the trigger low");
+    ring_write(7'h07, 8'h01);
+    expect_open("EDGE 1 written with the trigger low");
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge with EDGE 1");
+    ring_write(7'h07, 8'h00);
+    expect_open("EDGE 0 written with the trigger high");
+    ring_write(7'h07, 8'h01);
+    expect_open("EDGE 1 written with the trigger high");
+    ring_write(7'h07, 8'h00);
+    expect_open("EDGE 0 written with the trigger high");
+
+    // and back to the rising edge
+    feed_view(0, FEED_SPREAD);
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge with EDGE 0");
+    trigger_to(1, 370, EDGE_CLOSES, "rising edge with EDGE 0");
+    trigger_to(0, 930, EDGE_IGNORED, "falling edge with EDGE 0");
+
+    // Late closes with EDGE 1, kept pending by the held link. While one is
+    // pending a rising edge is no lost trigger and a falling one is.
+    ring_write(7'h07, 8'h01);
+    ring_idle(CONFIG_IDLE);
+    feed_view(1, FEED_SPREAD);
+    wait_views_done();
+    link.mode = READY_LOW;
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge with EDGE 1");
+    trigger_to(0, 620, EDGE_CLOSES, "falling edge with EDGE 1, link held");
+    wait_cycles(300);
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge while streaming");
+    trigger_to(0, 620, EDGE_CLOSES, "falling edge while streaming", FLAG_LATE);
+    trigger_to(1, 370, EDGE_PENDING, "rising edge, close pending");
+    expect_counters(views_closed - 1, late_closes - 1, lost_triggers);
+    link.mode = READY_HIGH;
+    wait_views_done();
+    check_status();
+
+    feed_view(2, FEED_SPREAD);
+    link.mode = READY_LOW;
+    trigger_to(0, 620, EDGE_CLOSES, "falling edge with EDGE 1, link held");
+    wait_cycles(300);
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge while streaming");
+    trigger_to(0, 620, EDGE_CLOSES, "falling edge while streaming", FLAG_LATE | FLAG_LOST);
+    trigger_to(1, 370, EDGE_PENDING, "rising edge, close pending");
+    expect_counters(views_closed - 1, late_closes - 1, lost_triggers);
+    trigger_to(0, 620, EDGE_PENDING, "falling edge, close pending");
+    lost_triggers++;
+    expect_counters(views_closed - 1, late_closes - 1, lost_triggers);
+    link.mode = READY_HIGH;
+    wait_views_done();
+    check_status();
+
+    // a pulse closes on its falling edge
+    feed_view(2, FEED_SPREAD);
+    close_view(-1);
+    wait_views_done();
+    check_status();
+  endtask
+
+  // Writes of EDGE during a view: edges before the end of the packet are
+  // judged under the old setting, edges 1 us after it under the new one,
+  // and edges between may go either way
+  task automatic run_edge_write();
+    int offsets [5] = '{20, 60, 100, 140, 300};
+
+    feed_view(0, FEED_SPREAD);
+    close_view(-1);
+
+    feed_view(1, FEED_SPREAD);
+    edge_write(1, -1, EDGE_CLOSES, "rising edge inside a write of EDGE 1");
+    feed_view(2, FEED_SPREAD);
+    trigger_to(0, 370, EDGE_CLOSES, "falling edge after a write of EDGE 1");
+    trigger_to(1, 620, EDGE_IGNORED, "rising edge after a write of EDGE 1");
+
+    feed_view(0, FEED_SPREAD);
+    edge_write(0, -1, EDGE_CLOSES, "falling edge inside a write of EDGE 0");
+    feed_view(1, FEED_SPREAD);
+    trigger_to(1, 370, EDGE_CLOSES, "rising edge after a write of EDGE 0");
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge after a write of EDGE 0");
+
+    edge_write(1, int'(EDGE_TAKEN_NS), EDGE_IGNORED, "rising edge 1 us after a write of EDGE 1");
+    feed_view(2, FEED_SPREAD);
+    trigger_to(0, 370, EDGE_CLOSES, "falling edge with EDGE 1");
+    edge_write(0, int'(EDGE_TAKEN_NS), EDGE_CLOSES, "rising edge 1 us after a write of EDGE 0");
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge with EDGE 0");
+
+    // Rising edges just after a write of EDGE 1. A close means the old
+    // setting; EDGE 0 is then written back with the trigger high.
+    foreach (offsets[i]) begin
+      feed_view(i % case_views, FEED_SPREAD);
+      edge_write(1, offsets[i], EDGE_EITHER,
+                 $sformatf("rising edge %0d ns after a write of EDGE 1", offsets[i]));
+      ring_write(7'h07, 8'h00);
+      expect_open("EDGE 0 written with the trigger high");
+      trigger_to(0, 620, EDGE_IGNORED, "falling edge with EDGE 0");
+    end
+
+    feed_view(0, FEED_SPREAD);
+    close_view(-1);
+    wait_views_done();
+    check_status();
+  endtask
+
+  // A core reset held until the link side has ended any frame in progress,
+  // with the trigger set to a level inside it unless that is negative
+  task automatic core_reset_pulse(int level = -1);
+    core_reset_begin();
+    if (level >= 0)
+      angle_trigger = level[0];
+    repeat (8) @(posedge clk_link);
+    core_reset_end();
+  endtask
+
+  // One release of a core reset alone with EDGE 1 in the ring and the
+  // trigger high across it. The trigger falls fall_ns after the release.
+  task automatic core_release_trial(int fall_ns, int outcome, output bit closed);
+    string name = $sformatf("falling edge %0d ns after a core release", fall_ns);
+    core_reset_pulse(1);
+    move_at(core_release_ns + real'(fall_ns), outcome, name);
+    read_views(closed, name);
+    settle_view(outcome, closed, name);
+    wait_views_done();
+  endtask
+
+  // Core resets alone with EDGE 1: nothing is judged while disarmed, the
+  // trigger's level at arming closes nothing, and the first falling edge
+  // after arming closes. The disarmed window is then measured.
+  task automatic run_edge_core_reset();
+    bit closed;
+    int ignored_ns;
+    int closing_ns;
+    int middle_ns;
+
+    feed_view(0, FEED_SPREAD);
+    close_view(-1);
+    ring_write(7'h07, 8'h01);
+    ring_idle(CONFIG_IDLE);
+
+    // core reset in mid-traffic, trigger high at arming
+    feed_view(1, FEED_SPREAD);
+    wait_cycles(200);
+    core_reset_pulse();
+    move_at(core_release_ns + DISARMED_EDGE_NS, EDGE_IGNORED, "rising edge while disarmed");
+    move_at(core_release_ns + ARM_BOUND_NS, EDGE_CLOSES, "falling edge at the arming bound");
+    read_views(closed, "falling edge at the arming bound");
+    settle_view(EDGE_CLOSES, closed, "falling edge at the arming bound");
+    ring_expect(7'h07, 8'h01, "TRIG_CTRL after a core reset");
+    feed_view(2, FEED_SPREAD);
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge after the clear");
+    trigger_to(0, 620, EDGE_CLOSES, "falling edge after the clear");
+
+    // trigger low at arming
+    wait_views_done();
+    core_reset_pulse();
+    read_views(closed, "trigger low at arming");
+    settle_view(EDGE_IGNORED, closed, "trigger low at arming");
+    feed_view(0, FEED_SPREAD);
+    trigger_to(1, 50, EDGE_IGNORED, "rising edge after the clear");
+    trigger_to(0, 930, EDGE_CLOSES, "falling edge after the clear");
+
+    // Disarmed window, measured to 10 ns by the first fall that closes
+    ignored_ns = int'(DISARMED_EDGE_NS);
+    closing_ns = int'(ARM_BOUND_NS);
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge before a release trial");
+    wait_views_done();
+    core_release_trial(closing_ns, EDGE_CLOSES, closed);
+    core_release_trial(ignored_ns, EDGE_IGNORED, closed);
+    while (closing_ns - ignored_ns > 10) begin
+      middle_ns = 10 * ((ignored_ns + closing_ns) / 20);
+      core_release_trial(middle_ns, EDGE_EITHER, closed);
+      if (closed)
+        closing_ns = middle_ns;
+      else
+        ignored_ns = middle_ns;
+    end
+    note($sformatf("core reset alone: a fall %0d ns after the release is ignored, one %0d ns after it closes",
+                   ignored_ns, closing_ns));
+
+    feed_view(1, FEED_SPREAD);
+    close_view(-1);
+    wait_views_done();
+    check_status();
+  endtask
+
+  // One core release with the ring reset held across it and the trigger
+  // low. The trigger rises rise_ns after the release, and the ring reset
+  // ends after the clear so that the counters can be read.
+  task automatic held_release_trial(int rise_ns, int outcome, output bit closed);
+    string name = $sformatf("rising edge %0d ns after a core release, ring reset held", rise_ns);
+    wait_views_done();
+    ring_reset_begin();
+    core_reset_pulse();
+    move_at(core_release_ns + real'(rise_ns), outcome, name);
+    wait_ready_high(name, 4000);
+    ring_reset_end();
+    read_views(closed, name);
+    settle_view(outcome, closed, name);
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge after a release trial");
+  endtask
+
+  // The ring reset held across core releases (design review, CH-3): views
+  // close on rising edges, whatever the ring held before
+  task automatic run_edge_ring_held();
+    bit closed;
+    int ignored_ns;
+    int closing_ns;
+    int middle_ns;
+
+    feed_view(0, FEED_SPREAD);
+    close_view(-1);
+    ring_write(7'h07, 8'h01);
+    ring_idle(CONFIG_IDLE);
+
+    // trigger high at arming, then a fall and a rise during the clear
+    feed_view(1, FEED_SPREAD);
+    wait_cycles(200);
+    ring_reset_begin();
+    core_reset_pulse(1);
+    move_at(core_release_ns + 200.0, EDGE_IGNORED, "falling edge, ring reset held");
+    move_at(core_release_ns + 400.0, EDGE_CLOSES, "rising edge, ring reset held");
+    wait_ready_high("core release with the ring reset held", 4000);
+    wait_views_done();
+    feed_view(2, FEED_SPREAD);
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge after the clear, ring reset held");
+    trigger_to(1, 370, EDGE_CLOSES, "rising edge after the clear, ring reset held");
+    trigger_to(0, 930, EDGE_IGNORED, "falling edge after the clear, ring reset held");
+
+    // trigger low at arming, rising at the bound of eight core cycles
+    wait_views_done();
+    core_reset_pulse();
+    move_at(core_release_ns + ARM_HELD_CYCLES * core_period, EDGE_CLOSES,
+            "rising edge 8 core cycles after the release, ring reset held");
+    wait_ready_high("core release with the ring reset held", 4000);
+    wait_views_done();
+    ring_reset_end();
+    ring_idle(CONFIG_IDLE);
+    check_status();
+    ring_expect(7'h07, 8'h00, "TRIG_CTRL after the ring reset");
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge after the ring reset");
+
+    // Armed point with the ring reset held, to one core cycle
+    ignored_ns = 0;
+    closing_ns = int'(ARM_HELD_CYCLES * core_period);
+    held_release_trial(closing_ns, EDGE_CLOSES, closed);
+    while (closing_ns - ignored_ns > 10) begin
+      middle_ns = 10 * ((ignored_ns + closing_ns) / 20);
+      held_release_trial(middle_ns, EDGE_EITHER, closed);
+      if (closed)
+        closing_ns = middle_ns;
+      else
+        ignored_ns = middle_ns;
+    end
+    if (ignored_ns == 0)
+      note($sformatf("ring reset held: a rise %0d ns after the core release closes", closing_ns));
+    else
+      note($sformatf("ring reset held: a rise %0d ns after the core release is ignored, one %0d ns after it closes",
+                     ignored_ns, closing_ns));
+
+    ring_idle(CONFIG_IDLE);
+    feed_view(0, FEED_SPREAD);
+    close_view(-1);
+    wait_views_done();
+    check_status();
+  endtask
+
+  // Ring resets with EDGE 1: alone in mid-traffic, during an EDGE write,
+  // released inside the disarmed window of a core reset on either side of
+  // its release, and followed by an EDGE write before the core release
+  task automatic run_edge_ring_reset();
+    logic [7:0] data;
+    bit         answered;
+    bit         closed;
+
+    feed_view(0, FEED_SPREAD);
+    close_view(-1);
+    ring_write(7'h07, 8'h01);
+    ring_idle(CONFIG_IDLE);
+
+    // The core copy keeps EDGE 1 and the configuration through the ring
+    // reset, until the reload after the flush
+    feed_view(1, FEED_SPREAD);
+    wait_cycles(100);
+    ring_reset_begin();
+    cfg_module_id = case_module_id;
+    cfg_k_init    = case_k_init;
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge inside a ring reset");
+    trigger_to(0, 620, EDGE_CLOSES, "falling edge inside a ring reset");
+    ring_reset_end();
+    cfg_module_id = 0;
+    cfg_k_init    = 2;
+    ring_read(7'h07, data, answered);
+    if (answered && data !== 8'h00)
+      fail($sformatf("TRIG_CTRL read at the ring reset release gives %h", data));
+    ring_expect(7'h07, 8'h00, "TRIG_CTRL after a ring reset");
+    ring_idle(CONFIG_IDLE);
+    feed_view(2, FEED_SPREAD);
+    trigger_to(1, 370, EDGE_CLOSES, "rising edge after the reload");
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge after the reload");
+
+    // ring reset while a write of EDGE 1 crosses to the core
+    ring_write(7'h07, 8'h01);
+    ring_reset_begin();
+    repeat (3) @(posedge clk_ring);
+    ring_reset_end();
+    ring_idle(CONFIG_IDLE);
+    ring_expect(7'h07, 8'h00, "TRIG_CTRL after a ring reset");
+    feed_view(0, FEED_SPREAD);
+    trigger_to(1, 50, EDGE_CLOSES, "rising edge after a reset during a write");
+    trigger_to(0, 930, EDGE_IGNORED, "falling edge after a reset during a write");
+
+    // Ring reset across the core release and released after it, the
+    // trigger high through both. Its fall is judged under EDGE 0 or not at
+    // all, and a rise at the bound from the ring release closes.
+    ring_write(7'h07, 8'h01);
+    ring_idle(CONFIG_IDLE);
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge with EDGE 1");
+    wait_views_done();
+    ring_reset_begin();
+    core_reset_pulse();
+    ring_reset_end();
+    move_at(ring_release_ns + DISARMED_EDGE_NS, EDGE_IGNORED,
+            "falling edge after the ring release");
+    move_at(ring_release_ns + ARM_BOUND_NS, EDGE_CLOSES, "rising edge at the arming bound");
+    read_views(closed, "rising edge at the arming bound");
+    settle_view(EDGE_CLOSES, closed, "rising edge at the arming bound");
+    trigger_to(0, 620, EDGE_IGNORED, "falling edge after the clear");
+
+    // ring reset asserted after the core release and released inside the window
+    ring_write(7'h07, 8'h01);
+    ring_idle(CONFIG_IDLE);
+    trigger_to(1, 370, EDGE_IGNORED, "rising edge with EDGE 1");
+    wait_views_done();
+    core_reset_pulse();
+    ring_reset_begin();
+    repeat (2) @(posedge clk_ring);
+    ring_reset_end();
+    if (ring_release_ns - core_release_ns > 150.0)
+      fail($sformatf("ring reset released %0.1f ns after the core release",
+                     ring_release_ns - core_release_ns));
+    move_at(ring_release_ns + DISARMED_EDGE_NS, EDGE_IGNORED,
+            "falling edge after the ring release");
+    move_at(ring_release_ns + ARM_BOUND_NS, EDGE_CLOSES, "rising edge at the arming bound");
+    read_views(closed, "rising edge at the arming bound");
+    settle_view(EDGE_CLOSES, closed, "rising edge at the arming bound");
+
+    // EDGE 1 written while the ring side flushes and the core is in reset.
+    // It takes effect at the load after the flush, so a fall just after the
+    // core release is judged under EDGE 0 or not at all.
+    wait_views_done();
+    ring_reset_begin();
+    core_reset_begin();
+    ring_reset_end();
+    ring_idle(4);
+    ring_write(7'h07, 8'h01);
+    ring_expect(7'h07, 8'h01, "TRIG_CTRL written after the ring reset");
+    wait_cycles(20);
+    core_reset_end();
+    move_at(core_release_ns + 60.0, EDGE_IGNORED, "falling edge before the load");
+    move_at(core_release_ns + ARM_BOUND_NS + 60.0, EDGE_IGNORED, "rising edge after the load");
+    move_at(core_release_ns + ARM_BOUND_NS + 260.0, EDGE_CLOSES, "falling edge after the load");
+    read_views(closed, "falling edge after the load");
+    settle_view(EDGE_CLOSES, closed, "falling edge after the load");
+
+    feed_view(1, FEED_SPREAD);
+    close_view(-1);
+    wait_views_done();
+    check_status();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
@@ -1776,7 +2457,8 @@ module tfa_tb;
                                 case_name = "workload";
       "beats":                  case_name = "beats";
       "packer":                 case_name = "packer";
-      "core_reset", "link_reset", "ring_reset", "trigger", "ring", "random":
+      "core_reset", "link_reset", "ring_reset", "trigger", "ring", "random",
+      "trigger_edge", "edge_write", "edge_core_reset", "edge_ring_held", "edge_ring_reset":
                                 case_name = "basic";
       default: begin
         fail($sformatf("no run named '%s'", test_name));
@@ -1784,10 +2466,19 @@ module tfa_tb;
       end
     endcase
 
+    if ($test$plusargs("trigger_edge") &&
+        (!$value$plusargs("trigger_edge=%d", trigger_edge) || trigger_edge < 0 ||
+         trigger_edge > 1 || test_name != "workload")) begin
+      fail("+trigger_edge takes 0 or 1, and the workload run alone");
+      conclude();
+    end
+
     // A shorter case for the slower timed netlist runs
     void'($value$plusargs("case=%s", case_name));
     watchdog_ns = (test_name == "workload" || test_name == "link_ready" ||
-                   test_name == "close_among_beats") ? 800000.0 : 600000.0;
+                   test_name == "close_among_beats" || test_name == "trigger_edge" ||
+                   test_name.substr(0, 3) == "edge") ?
+                  800000.0 : 600000.0;
 
     start_run(case_name, test_name == "trigger");
     case (test_name)
@@ -1802,6 +2493,11 @@ module tfa_tb;
       "packer":     run_packer();
       "random":     run_random();
       "close_among_beats": run_close_among_beats();
+      "trigger_edge":    run_trigger_edge();
+      "edge_write":      run_edge_write();
+      "edge_core_reset": run_edge_core_reset();
+      "edge_ring_held":  run_edge_ring_held();
+      "edge_ring_reset": run_edge_ring_reset();
       default: ;
     endcase
     finish_run();

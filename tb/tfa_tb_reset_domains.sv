@@ -12,7 +12,8 @@ module tfa_tb_reset_domains (
   input logic       fifo_ready,
   input logic       fifo_discard,
   input logic [7:0] cfg_module_id,
-  input logic [4:0] cfg_k_init
+  input logic [4:0] cfg_k_init,
+  input logic       cfg_trigger_edge
 );
 
   import tfa_tb_pkg::*;
@@ -21,20 +22,21 @@ module tfa_tb_reset_domains (
 
   always @(posedge clk_core) core_edge_ns = $realtime;
 
-  always @(fifo_ready or fifo_discard or cfg_module_id or cfg_k_init)
+  always @(fifo_ready or fifo_discard or cfg_module_id or cfg_k_init or cfg_trigger_edge)
     if ($realtime > 0 && rst_core_n === 1'b1 && $realtime != core_edge_ns)
-      fail($sformatf("%s (now %b %b %h %0d) changed %0.3f ns after the last %s",
-                     "fifo_ready, fifo_discard, cfg_module_id or cfg_k_init", fifo_ready,
-                     fifo_discard, cfg_module_id, cfg_k_init, $realtime - core_edge_ns,
-                     "clk_core edge with its own reset released"));
+      fail($sformatf("%s (now %b %b %h %0d %b) changed %0.3f ns after the last %s",
+                     "fifo_ready, fifo_discard, cfg_module_id, cfg_k_init or cfg_trigger_edge",
+                     fifo_ready, fifo_discard, cfg_module_id, cfg_k_init, cfg_trigger_edge,
+                     $realtime - core_edge_ns, "clk_core edge with its own reset released"));
 
 endmodule
 
 bind tfa tfa_tb_reset_domains u_reset_domains (
-  .clk_core      (clk_core),
-  .rst_core_n    (rst_core_n),
-  .fifo_ready    (fifo_ready),
-  .fifo_discard  (fifo_discard),
-  .cfg_module_id (cfg_module_id),
-  .cfg_k_init    (cfg_k_init)
+  .clk_core         (clk_core),
+  .rst_core_n       (rst_core_n),
+  .fifo_ready       (fifo_ready),
+  .fifo_discard     (fifo_discard),
+  .cfg_module_id    (cfg_module_id),
+  .cfg_k_init       (cfg_k_init),
+  .cfg_trigger_edge (cfg_trigger_edge)
 );

@@ -24,6 +24,7 @@ module tfa_tb_ring_master (
   localparam logic [6:0] ADDRESS_LATE      = 7'h04;
   localparam logic [6:0] ADDRESS_LOST      = 7'h05;
   localparam logic [6:0] ADDRESS_SCRATCH   = 7'h06;
+  localparam logic [6:0] ADDRESS_TRIG_CTRL = 7'h07;
   localparam logic [7:0] ID_VALUE          = 8'h7A;
   localparam logic [7:0] K_INIT_DEFAULT    = 8'h02;
 
@@ -45,6 +46,7 @@ module tfa_tb_ring_master (
     logic [7:0] module_id;
     logic [7:0] k_init;
     logic [7:0] scratch;
+    logic [7:0] trig_ctrl;
   } stop_state_t;
 
   typedef enum int {
@@ -57,6 +59,7 @@ module tfa_tb_ring_master (
   int          next_tag        = 1;
   int          input_tag       = 0;
   int          done_tag        = 0;
+  realtime     taken_ns [256];
   logic [7:0]  answer_data [256];
   bit          answer_valid [256];
   bit          checks_enabled  = 0;
@@ -81,6 +84,7 @@ module tfa_tb_ring_master (
     for (int i = 0; i < 256; i++) begin
       answer_data[i]  = 8'h00;
       answer_valid[i] = 0;
+      taken_ns[i]     = 0.0;
     end
   end
 
@@ -119,6 +123,7 @@ module tfa_tb_ring_master (
           ADDRESS_MODULE_ID: next.module_id = data;
           ADDRESS_K_INIT:    next.k_init    = {3'b000, data[4:0]};
           ADDRESS_SCRATCH:   next.scratch   = data;
+          ADDRESS_TRIG_CTRL: next.trig_ctrl = {7'b0000000, data[0]};
           default: ;
         endcase
       end else if (now.addressed) begin
@@ -128,6 +133,7 @@ module tfa_tb_ring_master (
           ADDRESS_MODULE_ID: out_data = now.module_id;
           ADDRESS_K_INIT:    out_data = now.k_init;
           ADDRESS_SCRATCH:   out_data = now.scratch;
+          ADDRESS_TRIG_CTRL: out_data = now.trig_ctrl;
           ADDRESS_VIEWS, ADDRESS_LATE, ADDRESS_LOST: any_data = 1;
           default:           out_data = 8'h00;
         endcase
@@ -215,6 +221,8 @@ module tfa_tb_ring_master (
       pending_any_data = any_data;
       pending_answer   = answer;
       pending_tag      = input_tag;
+      if (input_tag != 0)
+        taken_ns[input_tag % 256] = $realtime;
       if (mode == STOP_ACTIVE)
         state = pending_state;
       if (mode == STOP_RESET)

@@ -1,197 +1,0 @@
-# ---------------------------------------------------------------------------
-# tfa_eco.toml    Sign-off configuration of change 1, an ECO
-# ---------------------------------------------------------------------------
-
-# The ECO layout of change 1 and the patched copy of the sources, which make
-# builds in build/eco (eco/change1.mk). The limits are those of the block.
-include = ["signoff/tfa.limits.toml", "signoff/tfa_power.toml"]
-name    = "tfa-eco"
-design  = "build/eco/design.json"
-
-[files]
-synth = "build/eco/build/tfa/synth/tfa.v"
-def   = "build/eco/build/tfa/final/6_final.def"
-gds   = "build/eco/build/tfa/fill/tfa.gds"
-
-# ===========================================================================
-# Start
-# ===========================================================================
-
-# The final database of the frozen design, which make rebuilds from the
-# frozen sources. The new registers are clock sinks that join existing
-# leaves; the patch replaces no cell of the start. Decap cells taken out for
-# room are physical cells, which the comparison does not count.
-[frozen]
-start  = "build/tfa/final/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_registers.trigger_edge$_DFFE_PN0P_", "u_registers.config_hold[13]$_DFFE_PP_",
-          "u_registers.cfg_trigger_edge$_DFFE_PN0P_", "u_view_ctrl.trigger_armed$_DFFE_PN0P_"]
-reason = "The four registers of change 1 (TRIG_CTRL, bit 13 of the held configuration, the core copy of EDGE and the arming register) are new clock sinks on leaves with room under the fanout limit."
-
-# ===========================================================================
-# Modes
-# ===========================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["build/eco/src/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["build/eco/src/constraints/shift.sdc"]
-
-# ===========================================================================
-# Corners
-# ===========================================================================
-
-# The kit's standard-cell Liberty, the revision that synthesis, the layout
-# stages and the hand-off models read, in place of the flow platform's older
-# copy, so that sign-off times the cells the layout was repaired against
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
-
-# ===========================================================================
-# Macros
-# ===========================================================================
-
-# View buffers, two per bank
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-# Line buffers of the predictor
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# ===========================================================================
-# Activity bench
-# ===========================================================================
-
-# The bench again, with monitors bound into the kit's clock gates and SRAMs,
-# which the design's own bench may not reach. While the bench holds every
-# unit idle no gated clock may run and no SRAM may be enabled, and between
-# those windows the SRAM accesses must equal the ones that the accepted
-# beats and drained views call for.
-[[extra_bench]]
-top       = "tfa_tb"
-files     = ["build/eco/src/tb/tfa_tb_pkg.sv", "build/eco/src/tb/tfa_tb_ring_master.sv",
-             "build/eco/src/tb/tfa_tb_link_sink.sv", "build/eco/src/tb/tfa_tb.sv",
-             "build/eco/src/tb/tfa_tb_activity.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=packer +activity", "+test=link_reset +activity",
-             "+test=core_reset +activity", "+test=beats +activity"]
-
-# Runs of the trigger edge select of change 1. The bench may hold twelve
-# runs, which release 1.1 takes, so these run beside them.
-[[extra_bench]]
-top       = "tfa_tb"
-files     = ["build/eco/src/tb/tfa_tb_pkg.sv", "build/eco/src/tb/tfa_tb_ring_master.sv",
-             "build/eco/src/tb/tfa_tb_link_sink.sv", "build/eco/src/tb/tfa_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=trigger_edge", "+test=edge_write", "+test=edge_core_reset",
-             "+test=edge_ring_held", "+test=edge_ring_reset"]
-
-# ===========================================================================
-# Clock-domain crossings
-# ===========================================================================
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["angle_trigger"]
-reason = "The gantry angle trigger has no clock and passes a two-flop synchronizer in view control."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_link_fifo.write_gray", "u_link_fifo.read_gray"]
-reason = "Gray-coded pointers of the link FIFO, one bit changing a cycle, each bit through two flops."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_link_fifo.u_core_flush.request", "u_link_fifo.u_core_flush.acknowledge",
-          "u_link_fifo.u_link_flush.request", "u_link_fifo.u_link_flush.acknowledge"]
-reason = "Flush request and acknowledge of the link FIFO, by which a reset of one side reaches the other, each through two flops."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_link_fifo.memory"]
-reason = "FIFO words are read on the link side only after the synchronized write pointer has passed them, and never while a flush lasts."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_registers.config_request", "u_registers.config_acknowledge",
-          "u_registers.status_request", "u_registers.status_acknowledge"]
-reason = "Request and acknowledge toggles of the configuration and status handshakes."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_registers.u_core_flush.request", "u_registers.u_core_flush.acknowledge",
-          "u_registers.u_ring_flush.request", "u_registers.u_ring_flush.acknowledge"]
-reason = "Flush request and acknowledge of the register handshakes, by which a reset of one side reaches the other, each through two flops."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_registers.config_hold", "u_registers.status_hold"]
-reason = "Held data of the handshakes stays still from the request toggle until its acknowledge returns, and is loaded when the synchronized request differs from the acknowledge."
-
-# The bypass takes the synchronizers out in test mode, so these entries
-# hold in functional mode and scan shift has its own.
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_link_n", "rst_ring_n"]
-modes  = ["func"]
-reason = "Each raw reset port reaches only the reset synchronizer of its own domain."
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_link_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "In scan shift test_mode bypasses the reset synchronizers, and the tester holds every reset released and in step with the clocks."
-
-# ===========================================================================
-# Logic added in layout
-# ===========================================================================
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "The flops are swapped for scan flops and stitched into chains after placement, with scan_en low in functional mode."
-
-# ===========================================================================
-# Structure
-# ===========================================================================
-
-[[allow]]
-what   = "unread_input"
-names  = ["ro0_data[59]", "ro0_data[60]", "ro0_data[61]", "ro0_data[62]", "ro0_data[63]",
-          "ro1_data[59]", "ro1_data[60]", "ro1_data[61]", "ro1_data[62]", "ro1_data[63]",
-          "ro2_data[59]", "ro2_data[60]", "ro2_data[61]", "ro2_data[62]", "ro2_data[63]",
-          "ro3_data[59]", "ro3_data[60]", "ro3_data[61]", "ro3_data[62]", "ro3_data[63]"]
-reason = "Bits 63:61 of a beat are reserved and ignored. Bits 60:59 carry the sub-frame, which the specification (section 2.3) leaves unread because every beat adds."
-
-# ===========================================================================
-# Decks
-# ===========================================================================
-
-# The kit's extra DRC rules run on one core for about three hours on this
-# 7.2 mm2 die, and a release of over 10,000 cells leaves them out as well.
-# They run in a configuration of their own (make drc-extra). The main rules
-# run in full.
-# The density rules stay out. With the fill every global limit and every
-# Metal5 window is met over the L, but TopMetal2 is the chip's and stays
-# empty, and the deck flags every window that overlaps the notch, although
-# its own coverage figure for the part in the L meets the limit.
-[decks]
-extra_rules = false
-density     = false
