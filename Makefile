@@ -736,6 +736,16 @@ trigger-mutants-fault:
 	grep -q '^SURVIVED empty: trigger_edge$$' $(TRIGGER_MUTANT_FAULT)/runner.log
 	grep -q '^0 of 1 mutants caught$$' $(TRIGGER_MUTANT_FAULT)/runner.log
 
+# The outline, rows, macros and pins of release 1.2, which the sign-off run
+# holds the layout to. RELEASE12_DEF is the final DEF of a build of commit
+# 31157f7 (build/eco/build/tfa/final/6_final.def there).
+RELEASE12_DEF ?=
+.PHONY: release12-def
+release12-def:
+	test -n "$(RELEASE12_DEF)" || { echo "RELEASE12_DEF names no final DEF of release 1.2"; exit 1; }
+	$(PYTHON) flow/abstract_def.py $(RELEASE12_DEF) signoff/tfa_release12.def \
+	    --source "the final DEF of release 1.2 (commit 31157f7, build/eco/build/tfa/final/6_final.def, MD5 $$(md5sum < $(RELEASE12_DEF) | cut -c1-8))"
+
 # ------------------------------------------------------------------ signoff --
 function:
 	signoff run signoff/tfa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -11,6 +11,32 @@ def   = "build/tfa/final/6_final.def"
 gds   = "build/tfa/fill/tfa.gds"
 
 # ===========================================================================
+# Abstract of release 1.2
+# ===========================================================================
+
+# Release 2.0 is a drop-in for release 1.2's abstract, so its outline, pins
+# and pin order are held to the final DEF of release 1.2, of which
+# flow/abstract_def.py keeps the die, the rows, the macros and the pins.
+[frozen]
+start  = "signoff/tfa_release12.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "Release 2.0 is a new implementation of release 1.2 that the chip takes in its place, so the die, core, pins and pin order must not move."
+
+# ===========================================================================
+# Power and area of release 2.0
+# ===========================================================================
+
+# The specification's own targets of release 2.0 (section 14), against
+# 38.3 mW and 878,315 um2 of release 1.2
+[[goal]]
+figure = "power_mw"
+max    = 32.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 790000
+
+# ===========================================================================
 # Modes
 # ===========================================================================
 
