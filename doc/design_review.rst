@@ -265,7 +265,8 @@ equivalence. Items CH-1 to CH-5 come from that review and changed the plan
 before the work started. Items CH-6 to CH-10 were found during the work on
 the change. Each is given in the following table with the test or run that
 covers its fix. Run eco-change1-01 is the ECO run and run signoff-07 the
-sign-off run of release 1.2.
+sign-off run of release 1.2. The make targets of the ECO named below are
+those of commit 31157f7, from which release 1.2 is built.
 
 +-------+----------------------------------------+----------+------------------------------------+----------------------------+
 | Item  | Failing case                           | Severity | Fix                                | Covered by                 |

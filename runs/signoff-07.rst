@@ -169,8 +169,8 @@ were written. The 4,414 markers near the clip's edge lie in the outer 25 um
 of the clip, where it cuts shapes (Cnt.c 1,674, NW.e 456, CntB.h1 446 and
 others), and the kit's maximal rule set counted 1,908 of them.
 
-The same check with a Metal1 square of 0.1 um added in the middle of the box
-(``make eco-drc-clip-fault``) failed as it must::
+The same check with a TopMetal2 square of 0.5 um added in the middle of the
+box (``make eco-drc-clip-fault``) failed as it must::
 
     injected a TopMetal2 square of 0.5 um at 652.56,1139.22
       TM2.a: 2 markers within the changed region
