@@ -2,16 +2,18 @@
 # -----------------------------------------------------------------------------
 # eco_compare.py    Registers whose next state differs between two netlists
 # -----------------------------------------------------------------------------
-"""Usage: eco_compare.py GOLDEN CANDIDATE OUT [--threads N] [--start NETLIST]
-                         [--expect LIST]
+"""Usage: eco_compare.py GOLDEN CANDIDATE OUT [--threads N] [--budget S]
+                         [--start NETLIST] [--expect LIST] [--within LIST]
 
-Both netlists are compared register by register with eqcheck. Registers that
-only one of them holds are cut: each is removed and its outputs become inputs
-of both designs, so that every register that reads one of them differs. OUT
-receives changed.txt with one line per register, and the report of each run.
+Both netlists are compared register by register with eqcheck, registers
+paired by name alone. Registers that only one of them holds are cut: each is
+removed and its outputs become inputs of both designs, so that every register
+that reads one of them differs. OUT receives changed.txt with one line per
+register, and the report of each run.
 
 --start      every changed or removed register must stand in this netlist
---expect     the list must equal this one (a changed.txt of another compare)
+--expect     the list must equal this one (a changed.txt of another compare,
+             where lines starting with # are comments)
 --within     every line of the list must stand in this one; lines of it that
              the compare did not show are printed
 """
@@ -30,6 +32,7 @@ LIBS = [
     f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib",
 ]
 OUTPUT_PINS = {"Q", "Q_N"}
+REPORTED = 100000
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
@@ -41,6 +44,12 @@ def fail(message):
 
 def plain(name):
     return name[1:].strip() if name.startswith("\\") else name.strip()
+
+
+def listed(path):
+    """Lines of a list, without blank lines and comments"""
+    lines = (line.strip() for line in open(path))
+    return [line for line in lines if line and not line.startswith("#")]
 
 
 def register_names(text):
@@ -88,16 +97,26 @@ def add_ports(text, names, assigns):
 
 def run_compare(folder, golden, candidate, threads, budget):
     os.makedirs(f"{folder}/in", exist_ok=True)
+    for name in ("report.json", "equiv.log", "run.log"):
+        if os.path.exists(f"{folder}/{name}"):
+            os.remove(f"{folder}/{name}")
     with open(f"{folder}/in/golden.v", "w") as handle:
         handle.write(golden)
     with open(f"{folder}/in/candidate.v", "w") as handle:
         handle.write(candidate)
     libs = ", ".join(f"'{lib}'" for lib in LIBS)
+
+    # The default search pairs registers by behaviour where names do not, and
+    # names only the differences that its diagnosis finds after the first one,
+    # which on the routed netlists of change 1 left out ring_out_data[0]. The
+    # sweep of search: points decides every point under the pairs of names.
     job = f"""input_paths: [in/golden.v, in/candidate.v]
 verilog_design1_top: tfa
 verilog_design2_top: tfa
 liberty_files: [{libs}]
 registers: paired
+search: points
+max_reported_differences: {REPORTED}
 clock: [clk_core, clk_link, clk_ring]
 control_rule: off
 constants: {{scan_en: 0, test_mode: 0}}
@@ -117,9 +136,40 @@ log_file: equiv.log
         fail(f"no report in {folder}: {error}")
     if report.get("exit_code") != status:
         fail(f"{folder}: exit {status} but the report gives {report.get('exit_code')}")
-    if "diagnosis" not in report or "comparison" not in report:
-        fail(f"{folder}: the report has no diagnosis or comparison")
-    return status, report
+    if status == 0:
+        if report.get("verdict") != "EQUIVALENT":
+            fail(f"{folder}: exit 0 but the verdict is {report.get('verdict')}")
+        return {"unmatched": [], "differs": []}
+    if status != 2:
+        fail(f"{folder}: exit {status}: {report.get('why')}")
+    diagnosis = report.get("diagnosis")
+    if diagnosis is None:
+        fail(f"{folder}: the report has no diagnosis")
+    if diagnosis.get("undecided") or diagnosis.get("open"):
+        fail(f"{folder}: compare points left undecided: {report.get('why')}")
+    if diagnosis.get("failing_found", 0) > len(diagnosis.get("failing", [])):
+        fail(f"{folder}: the list of failing points was cut short")
+
+    # Exit 2 is an answer here only when its reasons are the registers
+    # without partner or the points that differ under names
+    differs = []
+    for reason in report.get("reasons", []):
+        code = reason.get("code")
+        objects = reason.get("objects", [])
+        if code == "unmatched-registers":
+            continue
+        if code != "points-left":
+            fail(f"{folder}: no answer ({code}): {report.get('why')}")
+        if reason.get("objects_count") != len(objects):
+            fail(f"{folder}: {reason.get('objects_count')} points differ, {len(objects)} named")
+        for item in objects:
+            kind, _, point = item.partition(" ")
+            if kind != "differs" or not point:
+                fail(f"{folder}: a point that is not shown to differ: {item}")
+            differs.append(point)
+    if not report.get("reasons"):
+        fail(f"{folder}: exit 2 without a reason: {report.get('why')}")
+    return {"unmatched": diagnosis.get("unmatched", []), "differs": differs}
 
 
 def main():
@@ -140,14 +190,10 @@ def main():
     candidate = open(args.candidate).read()
 
     # First pass: which registers have no partner
-    status, report = run_compare(f"{out}/pair", golden, candidate, args.threads, args.budget)
-    unmatched = report["diagnosis"].get("unmatched", [])
+    result = run_compare(f"{out}/pair", golden, candidate, args.threads, args.budget)
+    unmatched = result["unmatched"]
     added = sorted(u["register"] for u in unmatched if u["design"] == "candidate")
     removed = sorted(u["register"] for u in unmatched if u["design"] == "golden")
-    if status not in (0, 1, 2):
-        fail(f"the first compare ended with exit {status} ({report.get('why')})")
-    if status == 2 and not unmatched:
-        fail(f"the first compare gave no answer: {report.get('why')}")
 
     # Second pass: new and removed registers cut into inputs
     ports = {}
@@ -161,30 +207,18 @@ def main():
     candidate_cut = cut(candidate, set(added), candidate_ports)
     golden_cut = add_ports(golden_cut, sorted(set(candidate_ports.values())), [])
     candidate_cut = add_ports(candidate_cut, sorted(set(golden_ports.values())), [])
-    status, report = run_compare(f"{out}/cut", golden_cut, candidate_cut, args.threads, args.budget)
-    diagnosis = report["diagnosis"]
-    if status == 2 or diagnosis.get("undecided") or diagnosis.get("open"):
-        fail(f"the compare of the cut designs gave no full answer: {report.get('why')}")
-    if status not in (0, 1):
-        fail(f"the compare of the cut designs ended with exit {status}")
-    if report["comparison"].get("differences_truncated"):
-        fail("the list of differences was cut short")
-    if diagnosis.get("unmatched"):
-        fail(f"registers still without partner: {diagnosis['unmatched']}")
+    result = run_compare(f"{out}/cut", golden_cut, candidate_cut, args.threads, args.budget)
+    if result["unmatched"]:
+        fail(f"registers still without partner: {result['unmatched']}")
 
     changed = set()
     outputs = set()
-    for item in diagnosis.get("failing", []):
-        point = item.get("candidate") or item.get("golden") or ""
-        if not point:
-            fail(f"a failing point without a name: {item}")
+    for point in result["differs"]:
         register, _, pin = point.partition(":")
         if pin:
             changed.add(f"{register} {pin}")
         else:
             outputs.add(register)
-    if status == 1 and not changed and not outputs:
-        fail("the compare found a difference but named no point")
 
     lines = [f"added {name}" for name in added]
     lines += [f"removed {name}" for name in removed]
@@ -201,14 +235,14 @@ def main():
             if name not in present:
                 problems.append(f"changed register {name} is not in {args.start}")
     if args.expect:
-        expected = [line.strip() for line in open(args.expect) if line.strip()]
+        expected = listed(args.expect)
         if sorted(expected) != sorted(lines):
             for line in sorted(set(expected) - set(lines)):
                 problems.append(f"expected but not found: {line}")
             for line in sorted(set(lines) - set(expected)):
                 problems.append(f"found but not expected: {line}")
     if args.within:
-        allowed = [line.strip() for line in open(args.within) if line.strip()]
+        allowed = listed(args.within)
         if not allowed:
             problems.append(f"{args.within} lists nothing")
         for line in sorted(set(lines) - set(allowed)):
