@@ -28,7 +28,8 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
-        stream-compare stream-compare-fault stream-compare-edge density drc-extra signoff clean FORCE
+        stream-compare stream-compare-fault stream-compare-edge register-compare register-compare-fault \
+        density drc-extra signoff clean FORCE
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -200,6 +201,42 @@ eco-fault: $(BUILD)/final/6_final.odb
 	grep -q '^  instance DECAP_0 sg13g2_decap_[48] removed$$' $(ECO_FAULT)/eco.rpt
 	grep -q '^  timing clk_core func_slow setup: WNS ' $(ECO_FAULT)/eco.rpt
 	grep -Eq '^FAIL eco: [1-9][0-9]* router markers, [0-9]+ differences from the final database$$' $(ECO_FAULT)/eco.rpt
+
+# Registers whose next state differs between two netlists, held to a list.
+# By default the routed netlist is compared with its own synthesis, where only
+# the scan outputs differ. Other netlists are given on the command line with
+# their list, for example the routed releases 1.1 and 1.2 with
+# tests/compare/change1.txt.
+COMPARE_GOLDEN    ?= $(BUILD)/synth/tfa.v
+COMPARE_CANDIDATE ?= $(BUILD)/final/6_final.v
+COMPARE_EXPECT    ?= tests/compare/synth_final.txt
+COMPARE_OUT       ?= build/compare/registers
+
+$(BUILD)/final/6_final.v: $(BUILD)/final/6_final.odb ;
+
+register-compare: $(COMPARE_GOLDEN) $(COMPARE_CANDIDATE) $(COMPARE_EXPECT)
+	$(call ECO_COMPARE,$(COMPARE_GOLDEN),$(COMPARE_CANDIDATE),$(COMPARE_OUT),--expect $(COMPARE_EXPECT))
+
+# The compare must fail on a copy of the candidate in which k_init[0] and
+# trigger_edge take each other's data input, and name both as changed. Their
+# next states differ only in the address that loads them (0x06 and 0x07). A
+# register that the golden lacks is listed as added whatever its data input,
+# so with other netlists COMPARE_SWAP names two that both hold.
+COMPARE_SWAP      ?= 'u_registers.k_init[0]' 'u_registers.trigger_edge'
+COMPARE_FAULT     := build/faults/register_compare
+register-compare-fault: $(COMPARE_GOLDEN) $(COMPARE_CANDIDATE) $(COMPARE_EXPECT)
+	mkdir -p $(COMPARE_FAULT)
+	$(PYTHON) tests/compare/swap_data.py $(COMPARE_CANDIDATE) $(COMPARE_FAULT)/swapped.v \
+	    $(COMPARE_SWAP) > $(COMPARE_FAULT)/swapped.txt
+	if $(call ECO_COMPARE,$(COMPARE_GOLDEN),$(COMPARE_FAULT)/swapped.v,$(COMPARE_FAULT)/out,--expect $(COMPARE_EXPECT)) \
+	    > $(COMPARE_FAULT)/compare.log; then \
+	    cat $(COMPARE_FAULT)/compare.log; echo "the register compare missed swapped data inputs"; exit 1; fi
+	grep -E '^  |^FAIL' $(COMPARE_FAULT)/compare.log
+	while read -r name; do \
+	    grep -qxF "  found but not expected: changed $$name data" $(COMPARE_FAULT)/compare.log \
+	        || { echo "the register compare did not name $$name"; exit 1; }; \
+	done < $(COMPARE_FAULT)/swapped.txt
+	grep -qx 'FAIL eco compare: 2 problems' $(COMPARE_FAULT)/compare.log
 
 # Metal and active fill of the GDS, with the L as the block's boundary
 $(STAMPS)/fill.sum: $(BUILD)/final/6_final.odb FORCE
@@ -762,7 +799,8 @@ OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shi
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
               check-views-abstract check-views-abstract-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
-OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault
+OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault register-compare \
+              register-compare-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.
