@@ -90,7 +90,14 @@ these:
   counts for neither coverage nor the mutant draw, so the 20 mutants of the
   new logic (``make eco-mutants``) stand beside the draw.
 - The compare of the routed netlists does not show the read data register
-  ``ring_out_data[0]``, which the sign-off equivalence check covers.
+  ``ring_out_data[0]``, which the sign-off equivalence check covers. The cause
+  was found after the release. The checker's default search paired registers
+  without a name partner by behaviour, which took the new ``trigger_edge``
+  for ``k_init[0]`` (both load bit 0 of the write data on the gated ring
+  write clock), and it stops at the first failing point and names only what
+  its diagnosis finds after it, which left out ``ring_out_data[0]``. The
+  compare now pairs by name alone and lists the 20 registers of change 1 on
+  the routed netlists of releases 1.1 and 1.2, as on their syntheses.
 - The reset pin of ``trigger_armed`` joins a reset net chosen beside its
   neighbour register before placement. Recovery at
   ``u_bank0.clear_address[0]`` lost 172 ps at the slow corner (7.622 ns

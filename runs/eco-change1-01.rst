@@ -48,7 +48,13 @@ the ECO netlist is proved equal to the changed synthesis by the sign-off
 equivalence check and that synthesis differs from release 1.1 there. The
 checker paired ``trigger_edge`` by behaviour with ``k_init[0]`` in its first
 pass on the routed netlists, which it did not do on the synthesized ones. The
-cause was not found, so that compare is held only to lie within the list.
+cause was not found at the time, so that compare is held only to lie within
+the list. It was found later: the checker's default search pairs registers
+without a name partner by behaviour and lists only the differences that its
+diagnosis finds after the first failing point. With registers paired by name
+alone, the compare of these two routed netlists gives the 20 registers of the
+list above (``make register-compare``, expected list
+``tests/compare/change1.txt``).
 
 Cells
 =====
