@@ -29,7 +29,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
         stream-compare stream-compare-fault stream-compare-edge register-compare register-compare-fault \
-        density drc-extra signoff clean FORCE
+        density drc-extra signoff clean FORCE enable-duty
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -91,6 +91,25 @@ lanes:
 	        echo "LANES $$lanes $$run: $$(tail -n 1 build/lanes/$$lanes/$$run.log)"; \
 	    done; \
 	done
+
+# The enable of every register group counted on the workload: its duty, its
+# loads while the domain reset is asserted and inside the bench's idle
+# windows, and the edges that each clock gate passes. The workload's table
+# is copied to tests/power, where it is committed. DUTY_RUN may name another
+# run of the bench, whose table stays in build/power.
+POWER     := build/power
+DUTY_RUN  ?= +test=workload
+DUTY_NAME  = $(subst +test=,,$(word 1,$(DUTY_RUN)))
+enable-duty:
+	mkdir -p $(POWER)
+	{ cat rtl/common.f rtl/ihp.f; echo $(BENCH_FILES) tests/power/tfa_enable_duty.sv; } > $(POWER)/files.f
+	$(call SIMULATE,$(POWER)/files.f,tfa_tb,$(DUTY_RUN) +period_ns=10) > $(POWER)/$(DUTY_NAME).log 2>&1 \
+	    || { tail -n 20 $(POWER)/$(DUTY_NAME).log; exit 1; }
+	$(PYTHON) tests/power/duty_table.py $(POWER)/$(DUTY_NAME).log --command 'make enable-duty' \
+	    --run '$(DUTY_RUN) +period_ns=10' > $(POWER)/enable_duty_$(DUTY_NAME).txt
+	if [ '$(DUTY_RUN)' = '+test=workload' ]; then \
+	    cp $(POWER)/enable_duty_$(DUTY_NAME).txt tests/power/enable_duty.txt; fi
+	tail -n 1 $(POWER)/enable_duty_$(DUTY_NAME).txt
 
 # ---------------------------------------------------------------- synthesis --
 $(STAMPS)/synth.sum: FORCE
