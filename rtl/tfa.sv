@@ -160,6 +160,7 @@ module tfa #(
   tfa_ingest u_ingest0 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ro_valid       (ro0_valid),
     .ro_ready       (ro0_ready),
     .ro_data        (ro0_data),
@@ -177,6 +178,7 @@ module tfa #(
   tfa_ingest u_ingest1 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ro_valid       (ro1_valid),
     .ro_ready       (ro1_ready),
     .ro_data        (ro1_data),
@@ -194,6 +196,7 @@ module tfa #(
   tfa_ingest u_ingest2 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ro_valid       (ro2_valid),
     .ro_ready       (ro2_ready),
     .ro_data        (ro2_data),
@@ -211,6 +214,7 @@ module tfa #(
   tfa_ingest u_ingest3 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ro_valid       (ro3_valid),
     .ro_ready       (ro3_ready),
     .ro_data        (ro3_data),
@@ -232,6 +236,7 @@ module tfa #(
   tfa_crossbar u_crossbar (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .slot_valid          (slot_valid),
     .slot_push           (slot_push),
     .push_bank           (push_bank),
@@ -325,6 +330,7 @@ module tfa #(
   tfa_view_ctrl u_view_ctrl (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .angle_trigger   (angle_trigger),
     .ingest_busy     (ingest_busy),
     .crossbar_busy   (crossbar_busy),
@@ -356,7 +362,10 @@ module tfa #(
 
   // The whole path from drain to framer stops between views. The gate is
   // also open during a core reset, so that a simulation whose reset starts
-  // low without a falling edge still clears the registers behind it.
+  // low without a falling edge still clears the registers behind it. Groups
+  // of the path that load under an enable have gates of their own on
+  // clk_core, with stream_enable folded into their enables, so that no gate
+  // stands behind this one.
   assign stream_enable = stream_active | ~core_rst_n;
 
   tfa_clock_gate u_stream_gate (
@@ -369,6 +378,9 @@ module tfa #(
   tfa_drain u_drain (
     .clk            (clk_stream),
     .rst_n          (core_rst_n),
+    .clk_free       (clk_core),
+    .stream_enable  (stream_enable),
+    .scan_en        (scan_en),
     .drain_start    (drain_start),
     .drain_half     (drain_half),
     .drain_read     (drain_read),
@@ -382,9 +394,12 @@ module tfa #(
   );
 
   tfa_predictor u_predictor (
-    .clk        (clk_stream),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
+    .clk           (clk_stream),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .clk_free      (clk_core),
+    .stream_enable (stream_enable),
+    .scan_en       (scan_en),
     .pix_valid  (pix_valid),
     .pix_ready  (pix_ready),
     .pix_counts (pix_counts),
@@ -401,8 +416,11 @@ module tfa #(
   tfa_coder #(
     .LANES (LANES)
   ) u_coder (
-    .clk         (clk_stream),
-    .rst_n       (core_rst_n),
+    .clk           (clk_stream),
+    .rst_n         (core_rst_n),
+    .clk_free      (clk_core),
+    .stream_enable (stream_enable),
+    .scan_en       (scan_en),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
     .res_mapped  (res_mapped),
@@ -420,8 +438,11 @@ module tfa #(
   tfa_packer #(
     .LANES (LANES)
   ) u_packer (
-    .clk         (clk_stream),
-    .rst_n       (core_rst_n),
+    .clk           (clk_stream),
+    .rst_n         (core_rst_n),
+    .clk_free      (clk_core),
+    .stream_enable (stream_enable),
+    .scan_en       (scan_en),
     .code_valid  (code_valid),
     .code_bits   (code_bits),
     .code_length (code_length),
@@ -436,6 +457,9 @@ module tfa #(
   tfa_framer u_framer (
     .clk            (clk_stream),
     .rst_n          (core_rst_n),
+    .clk_free       (clk_core),
+    .stream_enable  (stream_enable),
+    .scan_en        (scan_en),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_last      (word_last),

@@ -30,6 +30,14 @@ module tfa_bank (
 
   logic        bank_clk;
   logic        clock_enable;
+  logic        read_clk;
+  logic        read_enable;
+  logic        hold_clk;
+  logic        hold_enable;
+  logic        add_clk;
+  logic        add_enable;
+  logic        clear_clk;
+  logic        clear_enable;
 
   logic [8:0]  queue_address   [QUEUE_DEPTH];
   logic [47:0] queue_counts    [QUEUE_DEPTH];
@@ -70,7 +78,7 @@ module tfa_bank (
   logic [63:0] write_data;
 
   // ---------------------------------------------------------------------------
-  // Clock gate
+  // Bank clock gate
   // ---------------------------------------------------------------------------
 
   // The forwarding registers need no term here: a new beat takes three
@@ -113,10 +121,25 @@ module tfa_bank (
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    if (beat_valid) begin
-      queue_address[queue_write_pointer]   <= beat_address;
-      queue_counts[queue_write_pointer]    <= beat_counts;
+  // Every entry has a gate of its own on the ungated clock, with the bank
+  // enable folded in, so that no gate stands behind another. The group
+  // gates of the bank are also open in reset, where their data is unused.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = (clock_enable & beat_valid & (queue_write_pointer == 2'(entry))) | ~rst_n;
+
+    tfa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_address[entry] <= beat_address;
+      queue_counts[entry]  <= beat_counts;
     end
   end
 
@@ -136,11 +159,20 @@ module tfa_bank (
     end
   end
 
-  always_ff @(posedge bank_clk) begin
+  assign read_enable = (clock_enable & (drain_read | queue_take)) | ~rst_n;
+
+  tfa_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (drain_read) begin
       read_address   <= drain_address;
       read_counts    <= 48'd0;
-    end else if (queue_take) begin
+    end else begin
       read_address   <= {accumulate_half, queue_address[queue_read_pointer]};
       read_counts    <= queue_counts[queue_read_pointer];
     end
@@ -164,19 +196,35 @@ module tfa_bank (
     end
   end
 
+  assign hold_enable = (clock_enable & read_valid) | ~rst_n;
+  assign add_enable  = (clock_enable & hold_valid) | ~rst_n;
+
+  tfa_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  tfa_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (add_enable),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_address   <= read_address;
+    hold_counts    <= read_counts;
+  end
+
   // The macro read one edge after the two previous writes were issued does
   // not see them, so their sums are taken from the forwarding registers.
-  always_ff @(posedge bank_clk) begin
-    if (hold_valid) begin
-      add_address     <= hold_address;
-      add_counts      <= hold_counts;
-      add_from_first  <= add_valid & ~add_drain & (add_address == hold_address);
-      add_from_second <= forward_first_valid & (forward_first_address == hold_address);
-    end
-    if (read_valid) begin
-      hold_address   <= read_address;
-      hold_counts    <= read_counts;
-    end
+  always_ff @(posedge add_clk) begin
+    add_address     <= hold_address;
+    add_counts      <= hold_counts;
+    add_from_first  <= add_valid & ~add_drain & (add_address == hold_address);
+    add_from_second <= forward_first_valid & (forward_first_address == hold_address);
   end
 
   // ---------------------------------------------------------------------------
@@ -224,14 +272,22 @@ module tfa_bank (
   // Clear after reset
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge bank_clk or negedge rst_n) begin
+  assign clear_enable = (clock_enable & ~clear_done) | ~rst_n;
+
+  tfa_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_address <= 10'd0;
       clear_done    <= 1'b0;
-    end else if (!clear_done) begin
+    end else begin
       clear_address <= clear_address + 10'd1;
-      if (clear_address == 10'd1023)
-        clear_done <= 1'b1;
+      clear_done    <= clear_done | (clear_address == 10'd1023);
     end
   end
 

@@ -8,6 +8,11 @@ module tfa_coder #(
   input  logic                clk,
   input  logic                rst_n,
 
+  // ungated clock and stream gate enable, for the group gates
+  input  logic                clk_free,
+  input  logic                stream_enable,
+  input  logic                scan_en,
+
   input  logic                res_valid,
   output logic                res_ready,
   input  logic [67:0]         res_mapped,
@@ -78,28 +83,64 @@ module tfa_coder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_mapped <= '0;
-      queue_raw    <= '0;
-      queue_first  <= '0;
-      queue_last   <= '0;
-      queue_count  <= '0;
-      res_ready    <= 1'b0;
+      queue_count <= '0;
+      res_ready   <= 1'b0;
     end else begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (push && write_slot == 2'(entry)) begin
-          queue_mapped[entry] <= res_mapped;
-          queue_raw[entry]    <= res_raw;
-          queue_first[entry]  <= res_first;
-          queue_last[entry]   <= res_last;
-        end else if (pop && entry < DEPTH - 1) begin
-          queue_mapped[entry] <= queue_mapped[entry + 1];
-          queue_raw[entry]    <= queue_raw[entry + 1];
-          queue_first[entry]  <= queue_first[entry + 1];
-          queue_last[entry]   <= queue_last[entry + 1];
-        end
-      end
       queue_count <= queue_count_next;
       res_ready   <= queue_count_next < 2'(DEPTH);
+    end
+  end
+
+  // The group gates hang on the ungated clock with the stream enable folded
+  // in, so that no gate stands behind the stream gate. Each is also open in
+  // reset, so that its registers see clock edges under reset.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    logic                 write;
+    logic                 shift;
+    logic                 entry_enable;
+    logic                 entry_clk;
+    logic [3:0][16:0]     next_mapped;
+    logic [3:0][15:0]     next_raw;
+    logic                 next_first;
+    logic                 next_last;
+
+    assign write = push && write_slot == 2'(entry);
+    assign entry_enable = (stream_enable & (write | shift)) | ~rst_n;
+
+    // the last entry only ever takes a new pixel
+    if (entry < DEPTH - 1) begin : g_shift
+      assign shift       = pop;
+      assign next_mapped = write ? res_mapped : queue_mapped[entry + 1];
+      assign next_raw    = write ? res_raw : queue_raw[entry + 1];
+      assign next_first  = write ? res_first : queue_first[entry + 1];
+      assign next_last   = write ? res_last : queue_last[entry + 1];
+    end else begin : g_last
+      assign shift       = 1'b0;
+      assign next_mapped = res_mapped;
+      assign next_raw    = res_raw;
+      assign next_first  = res_first;
+      assign next_last   = res_last;
+    end
+
+    tfa_clock_gate u_entry_gate (
+      .clk         (clk_free),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_mapped[entry] <= '0;
+        queue_raw[entry]    <= '0;
+        queue_first[entry]  <= 1'b0;
+        queue_last[entry]   <= 1'b0;
+      end else begin
+        queue_mapped[entry] <= next_mapped;
+        queue_raw[entry]    <= next_raw;
+        queue_first[entry]  <= next_first;
+        queue_last[entry]   <= next_last;
+      end
     end
   end
 
@@ -170,7 +211,31 @@ module tfa_coder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Issue implies advance
+  logic group_enable;
+  logic group_clk;
+  logic advance_enable;
+  logic advance_clk;
+
+  assign group_enable   = (stream_enable & issue) | ~rst_n;
+  assign advance_enable = (stream_enable & advance) | ~rst_n;
+
+  tfa_clock_gate u_group_gate (
+    .clk         (clk_free),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  // The code path from here to the lanes' outputs moves with advance
+  tfa_clock_gate u_advance_gate (
+    .clk         (clk_free),
+    .enable      (advance_enable),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_valid  <= '0;
       group_mapped <= '0;
@@ -178,20 +243,23 @@ module tfa_coder #(
       group_start  <= '0;
       group_first  <= 1'b0;
       group_last   <= 1'b0;
-      group_any    <= 1'b0;
-    end else if (advance) begin
-      group_any <= issue;
-      if (issue) begin
-        group_valid <= bin_taken;
-        group_start <= head_index;
-        group_first <= queue_first[0] && head_index == 2'd0;
-        group_last  <= queue_last[0] && group_end[2];
-        for (int bin = 0; bin < 4; bin++) begin
-          group_mapped[bin] <= selected_mapped[bin];
-          group_raw[bin]    <= selected_raw[bin];
-        end
+    end else begin
+      group_valid <= bin_taken;
+      group_start <= head_index;
+      group_first <= queue_first[0] && head_index == 2'd0;
+      group_last  <= queue_last[0] && group_end[2];
+      for (int bin = 0; bin < 4; bin++) begin
+        group_mapped[bin] <= selected_mapped[bin];
+        group_raw[bin]    <= selected_raw[bin];
       end
     end
+  end
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
+    if (!rst_n)
+      group_any <= 1'b0;
+    else
+      group_any <= issue;
   end
 
   // ---------------------------------------------------------------------------
@@ -210,10 +278,22 @@ module tfa_coder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic k_enable;
+  logic k_clk;
+
+  assign k_enable = (stream_enable & advance & group_any) | ~rst_n;
+
+  tfa_clock_gate u_k_gate (
+    .clk         (clk_free),
+    .enable      (k_enable),
+    .test_enable (scan_en),
+    .gated_clk   (k_clk)
+  );
+
+  always_ff @(posedge k_clk or negedge rst_n) begin
     if (!rst_n) begin
       k_state <= '0;
-    end else if (advance && group_any) begin
+    end else begin
       for (int bin = 0; bin < 4; bin++) begin
         if (group_valid[bin]) begin
           k_state[bin] <= k_update(k_current[bin], bit_width(group_mapped[bin]));
@@ -245,11 +325,11 @@ module tfa_coder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       split_last <= 1'b0;
       code_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       split_last <= group_any && group_last;
       code_last  <= split_last;
     end
@@ -262,9 +342,8 @@ module tfa_coder #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     if (lane < GROUP) begin : g_used
       tfa_coder_lane u_lane (
-        .clk        (clk),
+        .clk        (advance_clk),
         .rst_n      (rst_n),
-        .enable     (advance),
         .in_valid   (lane_valid[lane]),
         .in_mapped  (lane_mapped[lane]),
         .in_raw     (lane_raw[lane]),
@@ -275,9 +354,8 @@ module tfa_coder #(
       );
     end else begin : g_idle
       tfa_coder_lane u_lane (
-        .clk        (clk),
+        .clk        (advance_clk),
         .rst_n      (rst_n),
-        .enable     (advance),
         .in_valid   (1'b0),
         .in_mapped  (17'd0),
         .in_raw     (16'd0),

@@ -5,7 +5,6 @@
 module tfa_coder_lane (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        enable,
   input  logic        in_valid,
   input  logic [16:0] in_mapped,
   input  logic [15:0] in_raw,
@@ -43,7 +42,7 @@ module tfa_coder_lane (
       split_quotient  <= '0;
       split_bits      <= '0;
       split_k         <= '0;
-    end else if (enable) begin
+    end else begin
       split_valid     <= in_valid;
       split_escape    <= escape;
       split_quotient  <= quotient[3:0];
@@ -71,7 +70,7 @@ module tfa_coder_lane (
       out_valid  <= 1'b0;
       out_code   <= '0;
       out_length <= '0;
-    end else if (enable) begin
+    end else begin
       out_valid  <= split_valid;
       out_code   <= code;
       out_length <= length;

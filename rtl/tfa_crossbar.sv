@@ -5,6 +5,7 @@
 module tfa_crossbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // ingest slots, slot S of port P in slice 3P+S
   input  logic [11:0]  slot_valid,
@@ -136,13 +137,10 @@ module tfa_crossbar (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
-        pointer[b] <= 2'd0;
-        credit[b]  <= 3'(QUEUE_DEPTH);
+        credit[b] <= 3'(QUEUE_DEPTH);
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (bank_granted[b])
-          pointer[b] <= granted_port[b] + 2'd1;
         credit[b] <= credit[b] - {2'b00, bank_granted[b]} + {2'b00, bank_queue_pop[b]};
       end
     end
@@ -174,16 +172,40 @@ module tfa_crossbar (
     end
   end
 
-  // Only the first stage has a load enable. It holds between beats, so the
-  // second stage and the long wires behind it toggle no more than with one.
+  // The first stage and the round-robin pointer of a bank load only with a
+  // grant, under a clock gate of their own. The second stage loads every
+  // cycle, and since the first holds between beats, it and the long wires
+  // behind it toggle no more than with an enable.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_stage1
+    logic stage1_enable;
+    logic stage1_clk;
+
+    assign stage1_enable = bank_granted[bank] | ~rst_n;
+
+    tfa_clock_gate u_stage1_gate (
+      .clk         (clk),
+      .enable      (stage1_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk or negedge rst_n) begin
+      if (!rst_n)
+        pointer[bank] <= 2'd0;
+      else
+        pointer[bank] <= granted_port[bank] + 2'd1;
+    end
+
+    always_ff @(posedge stage1_clk) begin
+      stage1_address[bank] <= granted_address[bank];
+      stage1_counts[bank]  <= granted_counts[bank];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (bank_granted[b]) begin
-        stage1_address[b]   <= granted_address[b];
-        stage1_counts[b]    <= granted_counts[b];
-      end
-      stage2_address[b]   <= stage1_address[b];
-      stage2_counts[b]    <= stage1_counts[b];
+      stage2_address[b] <= stage1_address[b];
+      stage2_counts[b]  <= stage1_counts[b];
     end
   end
 

@@ -6,6 +6,11 @@ module tfa_drain (
   input  logic         clk,
   input  logic         rst_n,
 
+  // ungated clock and stream gate enable, for the group gates
+  input  logic         clk_free,
+  input  logic         stream_enable,
+  input  logic         scan_en,
+
   // view control
   input  logic         drain_start,
   input  logic         drain_half,
@@ -60,22 +65,49 @@ module tfa_drain (
 
   assign issue = running & (outstanding != 3'(BUFFER_DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The group gates hang on the ungated clock with the stream enable folded
+  // in, so that no gate stands behind the stream gate. Each is also open in
+  // reset, so that its registers see clock edges under reset.
+  logic position_enable;
+  logic position_clk;
+  logic request_enable;
+  logic request_clk;
+
+  assign position_enable = (stream_enable & (drain_start | issue)) | ~rst_n;
+  assign request_enable  = (stream_enable & issue) | ~rst_n;
+
+  tfa_clock_gate u_position_gate (
+    .clk         (clk_free),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  tfa_clock_gate u_request_gate (
+    .clk         (clk_free),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
-      running     <= 1'b0;
-      pixel       <= 11'd0;
-      outstanding <= 3'd0;
+      running <= 1'b0;
+      pixel   <= 11'd0;
+    end else if (drain_start) begin
+      running <= 1'b1;
+      pixel   <= 11'd0;
     end else begin
-      if (drain_start) begin
-        running <= 1'b1;
-        pixel   <= 11'd0;
-      end else if (issue) begin
-        pixel <= pixel + 11'd1;
-        if (pixel == 11'd2047)
-          running <= 1'b0;
-      end
-      outstanding <= outstanding + {2'b00, issue} - {2'b00, pop};
+      running <= running & (pixel != 11'd2047);
+      pixel   <= pixel + 11'd1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      outstanding <= 3'd0;
+    else
+      outstanding <= outstanding + {2'b00, issue} - {2'b00, pop};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,13 +120,11 @@ module tfa_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      drain_address <= {drain_half, pixel[10:2]};
-      request_bank  <= pixel[1:0];
-      request_first <= pixel == 11'd0;
-      request_last  <= pixel == 11'd2047;
-    end
+  always_ff @(posedge request_clk) begin
+    drain_address <= {drain_half, pixel[10:2]};
+    request_bank  <= pixel[1:0];
+    request_first <= pixel == 11'd0;
+    request_last  <= pixel == 11'd2047;
   end
 
   // ---------------------------------------------------------------------------
@@ -140,13 +170,23 @@ module tfa_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (capture & write_select[i]) begin
-        buffer_counts[i] <= bank_read_data[flight_bank[2]*64 +: 64];
-        buffer_first[i]  <= flight_first[2];
-        buffer_last[i]   <= flight_last[2];
-      end
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = (stream_enable & capture & write_select[entry]) | ~rst_n;
+
+    tfa_clock_gate u_entry_gate (
+      .clk         (clk_free),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_counts[entry] <= bank_read_data[flight_bank[2]*64 +: 64];
+      buffer_first[entry]  <= flight_first[2];
+      buffer_last[entry]   <= flight_last[2];
     end
   end
 

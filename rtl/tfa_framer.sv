@@ -6,6 +6,11 @@ module tfa_framer (
   input  logic        clk,
   input  logic        rst_n,
 
+  // ungated clock and stream gate enable, for the group gates
+  input  logic        clk_free,
+  input  logic        stream_enable,
+  input  logic        scan_en,
+
   input  logic        word_valid,
   input  logic [63:0] word_data,
   input  logic        word_last,
@@ -147,7 +152,6 @@ module tfa_framer (
     if (!rst_n) begin
       phase         <= IDLE;
       discarding    <= 1'b0;
-      payload_words <= '0;
       absorb        <= 1'b0;
       crc           <= '0;
       view_done     <= 1'b0;
@@ -187,38 +191,67 @@ module tfa_framer (
           end
         end
       endcase
-
-      if (load_header) begin
-        payload_words <= '0;
-      end else if (load_payload) begin
-        payload_words <= payload_words + 13'd1;
-      end
     end
+  end
+
+  // The word count and the write register have gates on the ungated clock
+  // with the stream enable folded in, so that no gate stands behind the
+  // stream gate. Each is also open in reset, so that its registers see clock
+  // edges under reset.
+  logic count_enable;
+  logic count_clk;
+  logic word_enable;
+  logic word_clk;
+
+  assign count_enable = (stream_enable & (load_header | load_payload)) | ~rst_n;
+  assign word_enable  = (stream_enable & (load_header | load_payload | load_trailer)) | ~rst_n;
+
+  tfa_clock_gate u_count_gate (
+    .clk         (clk_free),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  tfa_clock_gate u_word_gate (
+    .clk         (clk_free),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      payload_words <= '0;
+    else if (load_header)
+      payload_words <= '0;
+    else
+      payload_words <= payload_words + 13'd1;
   end
 
   // ---------------------------------------------------------------------------
   // FIFO write register
   // ---------------------------------------------------------------------------
 
-  // fifo_word is {last, first, data}
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       fifo_write <= 1'b0;
-      fifo_word  <= '0;
-    end else begin
-      if (load_header) begin
-        fifo_write <= 1'b1;
-        fifo_word  <= {2'b01, header};
-      end else if (load_payload) begin
-        fifo_write <= 1'b1;
-        fifo_word  <= {2'b00, word_data};
-      end else if (load_trailer) begin
-        fifo_write <= 1'b1;
-        fifo_word  <= {2'b10, trailer};
-      end else if (fifo_ready || fifo_discard) begin
-        fifo_write <= 1'b0;
-      end
-    end
+    else if (load_header || load_payload || load_trailer)
+      fifo_write <= 1'b1;
+    else if (fifo_ready || fifo_discard)
+      fifo_write <= 1'b0;
+  end
+
+  // fifo_word is {last, first, data}
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n)
+      fifo_word <= '0;
+    else if (load_header)
+      fifo_word <= {2'b01, header};
+    else if (load_payload)
+      fifo_word <= {2'b00, word_data};
+    else
+      fifo_word <= {2'b10, trailer};
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module tfa_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // readout port
   input  logic         ro_valid,
@@ -61,14 +62,33 @@ module tfa_ingest (
   // Beat decode into the slots
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (slot_push[i]) begin
-        slot_bank[i*2 +: 2]     <= ro_data[49:48];
-        slot_address[i*9 +: 9]  <= ro_data[58:50];
-        slot_counts[i*48 +: 48] <= ro_data[47:0];
-      end
+  // Each slot has its own clock gate and loads at every gated edge. The gate
+  // is also open in reset, where the slots are empty and their data unused.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        slot_enable;
+    logic        slot_clk;
+    logic [1:0]  bank;
+    logic [8:0]  address;
+    logic [47:0] counts;
+
+    assign slot_enable = slot_push[slot] | ~rst_n;
+
+    tfa_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      bank    <= ro_data[49:48];
+      address <= ro_data[58:50];
+      counts  <= ro_data[47:0];
     end
+
+    assign slot_bank[slot*2 +: 2]     = bank;
+    assign slot_address[slot*9 +: 9]  = address;
+    assign slot_counts[slot*48 +: 48] = counts;
   end
 
   assign busy = slot_valid != 3'd0;

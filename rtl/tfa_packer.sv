@@ -8,6 +8,11 @@ module tfa_packer #(
   input  logic                clk,
   input  logic                rst_n,
 
+  // ungated clock and stream gate enable, for the group gates
+  input  logic                clk_free,
+  input  logic                stream_enable,
+  input  logic                scan_en,
+
   input  logic [LANES-1:0]    code_valid,
   input  logic [LANES*32-1:0] code_bits,
   input  logic [LANES*6-1:0]  code_length,
@@ -273,21 +278,52 @@ module tfa_packer #(
   assign output_slot = output_count - 2'(output_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      output_data  <= '0;
-      output_last  <= '0;
+    if (!rst_n)
       output_count <= '0;
-    end else begin
-      for (int entry = 0; entry < 3; entry++) begin
-        if (window_emit && output_slot == 2'(entry)) begin
-          output_data[entry] <= window_word;
-          output_last[entry] <= window_last;
-        end else if (output_pop && entry < 2) begin
-          output_data[entry] <= output_data[entry + 1];
-          output_last[entry] <= output_last[entry + 1];
-        end
-      end
+    else
       output_count <= output_count + 2'(window_emit) - 2'(output_pop);
+  end
+
+  // Each entry has a gate on the ungated clock with the stream enable folded
+  // in, so that no gate stands behind the stream gate. The gate is also open
+  // in reset, so that the entry sees clock edges under reset.
+  for (genvar entry = 0; entry < 3; entry++) begin : g_output
+    logic        write;
+    logic        shift;
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [63:0] next_data;
+    logic        next_last;
+
+    assign write = window_emit && output_slot == 2'(entry);
+    assign entry_enable = (stream_enable & (write | shift)) | ~rst_n;
+
+    // the last entry only ever takes a new word
+    if (entry < 2) begin : g_shift
+      assign shift     = output_pop;
+      assign next_data = write ? window_word : output_data[entry + 1];
+      assign next_last = write ? window_last : output_last[entry + 1];
+    end else begin : g_last
+      assign shift     = 1'b0;
+      assign next_data = window_word;
+      assign next_last = window_last;
+    end
+
+    tfa_clock_gate u_entry_gate (
+      .clk         (clk_free),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        output_data[entry] <= '0;
+        output_last[entry] <= 1'b0;
+      end else begin
+        output_data[entry] <= next_data;
+        output_last[entry] <= next_last;
+      end
     end
   end
 

@@ -7,6 +7,11 @@ module tfa_predictor (
   input  logic        rst_n,
   input  logic        test_mode,
 
+  // ungated clock and stream gate enable, for the group gates
+  input  logic        clk_free,
+  input  logic        stream_enable,
+  input  logic        scan_en,
+
   // pixel stream from the drain
   input  logic        pix_valid,
   output logic        pix_ready,
@@ -43,23 +48,34 @@ module tfa_predictor (
 
   assign accept = pix_valid & pix_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The group gates hang on the ungated clock with the stream enable folded
+  // in, so that no gate stands behind the stream gate. Each is also open in
+  // reset, so that its registers see clock edges under reset.
+  logic        position_enable;
+  logic        position_clk;
+
+  assign position_enable = (stream_enable & accept) | ~rst_n;
+
+  tfa_clock_gate u_position_gate (
+    .clk         (clk_free),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       column <= '0;
       row_odd <= 1'b0;
       row_first <= 1'b1;
-    end else if (accept) begin
-      if (pix_last) begin
-        column <= '0;
-        row_odd <= 1'b0;
-        row_first <= 1'b1;
-      end else begin
-        column <= column + 6'd1;
-        if (column == 6'd63) begin
-          row_odd <= ~row_odd;
-          row_first <= 1'b0;
-        end
-      end
+    end else if (pix_last) begin
+      column <= '0;
+      row_odd <= 1'b0;
+      row_first <= 1'b1;
+    end else begin
+      column <= column + 6'd1;
+      row_odd <= row_odd ^ (column == 6'd63);
+      row_first <= row_first & (column != 6'd63);
     end
   end
 
@@ -215,11 +231,21 @@ module tfa_predictor (
   end
 
   // left and upper-left neighbors of the next pixel
-  always_ff @(posedge clk) begin
-    if (median_valid) begin
-      left_counts <= median_counts;
-      upper_left_counts <= upper_counts;
-    end
+  logic        neighbor_enable;
+  logic        neighbor_clk;
+
+  assign neighbor_enable = (stream_enable & median_valid) | ~rst_n;
+
+  tfa_clock_gate u_neighbor_gate (
+    .clk         (clk_free),
+    .enable      (neighbor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (neighbor_clk)
+  );
+
+  always_ff @(posedge neighbor_clk) begin
+    left_counts <= median_counts;
+    upper_left_counts <= upper_counts;
   end
 
   // ---------------------------------------------------------------------------
@@ -247,44 +273,58 @@ module tfa_predictor (
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic        insert;
+    logic        shift;
     logic [67:0] above_mapped;
     logic [63:0] above_raw;
     logic        above_first;
     logic        above_last;
+    logic        entry_enable;
+    logic        entry_clk;
 
     assign insert = median_valid & (insert_index == 3'(index));
+    assign entry_enable = (stream_enable & (insert | shift)) | ~rst_n;
 
-    // the top entry is empty after a release, so it keeps its old value
+    tfa_clock_gate u_entry_gate (
+      .clk         (clk_free),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // The top entry is empty after a release, so it keeps its old value and
+    // loads only at an insert.
     if (index < DEPTH - 1) begin : g_above
+      assign shift = release_entry;
       assign above_mapped = entry_mapped[index + 1];
       assign above_raw = entry_raw[index + 1];
       assign above_first = entry_first[index + 1];
       assign above_last = entry_last[index + 1];
     end else begin : g_top
-      assign above_mapped = entry_mapped[index];
-      assign above_raw = entry_raw[index];
-      assign above_first = entry_first[index];
-      assign above_last = entry_last[index];
+      assign shift = 1'b0;
+      assign above_mapped = mapped;
+      assign above_raw = median_counts;
+      assign above_first = median_first;
+      assign above_last = median_last;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clk) begin
       if (insert) begin
         entry_mapped[index] <= mapped;
         entry_raw[index] <= median_counts;
-      end else if (release_entry) begin
+      end else begin
         entry_mapped[index] <= above_mapped;
         entry_raw[index] <= above_raw;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_first[index] <= 1'b0;
         entry_last[index] <= 1'b0;
       end else if (insert) begin
         entry_first[index] <= median_first;
         entry_last[index] <= median_last;
-      end else if (release_entry) begin
+      end else begin
         entry_first[index] <= above_first;
         entry_last[index] <= above_last;
       end

@@ -219,12 +219,25 @@ module tfa_registers (
 
   assign cfg_loaded = ~core_flushing & (config_request_synced != config_acknowledge);
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // The core copy has a gate of its own, open at each load and in reset
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = cfg_loaded | ~core_rst_n;
+
+  tfa_clock_gate u_copy_gate (
+    .clk         (clk_core),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_module_id <= MODULE_ID_DEFAULT;
       cfg_k_init <= K_INIT_DEFAULT;
       cfg_trigger_edge <= 1'b0;
-    end else if (cfg_loaded) begin
+    end else begin
       cfg_module_id <= config_hold[12:5];
       cfg_k_init <= held_k_init;
       cfg_trigger_edge <= config_hold[13];
@@ -260,6 +273,9 @@ module tfa_registers (
     end
   end
 
+  // The held snapshot keeps its load enable rather than a clock gate,
+  // because the handshake repeats while every unit is idle, where no gated
+  // clock may run.
   always_ff @(posedge clk_core) begin
     if (status_start) begin
       status_hold <= {status_views, status_late, status_lost};

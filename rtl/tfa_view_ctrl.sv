@@ -5,6 +5,7 @@
 module tfa_view_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        angle_trigger,
 
   // accumulation path
@@ -143,24 +144,46 @@ module tfa_view_ctrl (
   // View information
   // ---------------------------------------------------------------------------
 
-  // a trigger in the cycle of the close still counts as lost for this view
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The view information loads only at a close, under its own gate. Like
+  // every group gate it is also open in reset, so that its registers see
+  // clock edges under reset even where the reset starts low without a
+  // falling edge.
+  logic view_enable;
+  logic view_clk;
+
+  assign view_enable = close_now | ~rst_n;
+
+  tfa_clock_gate u_view_gate (
+    .clk         (clk),
+    .enable      (view_enable),
+    .test_enable (scan_en),
+    .gated_clk   (view_clk)
+  );
+
+  always_ff @(posedge view_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_view_number <= 16'd0;
       first_pending    <= 1'b1;
-      lost_pending     <= 1'b0;
       view_number      <= 16'd0;
       view_flags       <= 8'd0;
       view_module_id   <= 8'd0;
       view_k_init      <= 5'd0;
-    end else if (close_now) begin
+    end else begin
       next_view_number <= next_view_number + 16'd1;
       first_pending    <= 1'b0;
-      lost_pending     <= 1'b0;
       view_number      <= next_view_number;
       view_flags       <= {5'b00000, lost_pending | trigger_edge, close_waited, first_pending};
       view_module_id   <= cfg_module_id;
       view_k_init      <= (cfg_k_init > 5'd16) ? 5'd16 : cfg_k_init;
+    end
+  end
+
+  // a trigger in the cycle of the close still counts as lost for this view
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_pending <= 1'b0;
+    end else if (close_now) begin
+      lost_pending <= 1'b0;
     end else if (close_pending & trigger_edge) begin
       lost_pending <= 1'b1;
     end
@@ -170,16 +193,40 @@ module tfa_view_ctrl (
   // Status counters
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic late_enable;
+  logic late_clk;
+  logic lost_enable;
+  logic lost_clk;
+
+  assign late_enable = (close_now & close_waited & (status_late != 8'hFF)) | ~rst_n;
+  assign lost_enable = (close_pending & trigger_edge & (status_lost != 8'hFF)) | ~rst_n;
+
+  tfa_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (late_enable),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  tfa_clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (lost_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lost_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n)
       status_late <= 8'd0;
+    else
+      status_late <= status_late + 8'd1;
+  end
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
+    if (!rst_n)
       status_lost <= 8'd0;
-    end else begin
-      if (close_now & close_waited & (status_late != 8'hFF))
-        status_late <= status_late + 8'd1;
-      if (close_pending & trigger_edge & (status_lost != 8'hFF))
-        status_lost <= status_lost + 8'd1;
-    end
+    else
+      status_lost <= status_lost + 8'd1;
   end
 
   assign status_views = next_view_number[7:0];

@@ -17,7 +17,8 @@ module tfa_power_duty #(
   parameter string GROUP  = "",
   parameter int    BITS   = 0,
   parameter string RESET  = "none",
-  parameter string ENABLE = ""
+  parameter string ENABLE = "",
+  parameter string GATE   = ""
 ) (
   input logic clk,
   input logic rst_n,
@@ -50,8 +51,8 @@ module tfa_power_duty #(
   end
 
   final
-    $display("DUTY\t%s\t%s\t%0d\t%s\t%s\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d", DOMAIN, GROUP, BITS, RESET, ENABLE,
-             edges, loads, reset_edges, reset_loads, idle_edges, idle_loads);
+    $display("DUTY\t%s\t%s\t%0d\t%s\t%s\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d\t%s", DOMAIN, GROUP, BITS, RESET,
+             ENABLE, edges, loads, reset_edges, reset_loads, idle_edges, idle_loads, GATE);
 
 endmodule
 
@@ -110,20 +111,20 @@ module tfa_power_groups #(
   // Existing unit gates
   // ---------------------------------------------------------------------------
 
-  tfa_power_duty #(.GROUP("u_bank0 unit gate"), .RESET("-"), .ENABLE("clock_enable"))
+  tfa_power_duty #(.GROUP("u_bank0 unit gate"), .RESET("-"), .ENABLE("clock_enable"), .GATE("u_bank0.u_clock_gate"))
     u_bank0_unit (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank0.clock_enable));
-  tfa_power_duty #(.GROUP("u_bank1 unit gate"), .RESET("-"), .ENABLE("clock_enable"))
+  tfa_power_duty #(.GROUP("u_bank1 unit gate"), .RESET("-"), .ENABLE("clock_enable"), .GATE("u_bank1.u_clock_gate"))
     u_bank1_unit (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank1.clock_enable));
-  tfa_power_duty #(.GROUP("u_bank2 unit gate"), .RESET("-"), .ENABLE("clock_enable"))
+  tfa_power_duty #(.GROUP("u_bank2 unit gate"), .RESET("-"), .ENABLE("clock_enable"), .GATE("u_bank2.u_clock_gate"))
     u_bank2_unit (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank2.clock_enable));
-  tfa_power_duty #(.GROUP("u_bank3 unit gate"), .RESET("-"), .ENABLE("clock_enable"))
+  tfa_power_duty #(.GROUP("u_bank3 unit gate"), .RESET("-"), .ENABLE("clock_enable"), .GATE("u_bank3.u_clock_gate"))
     u_bank3_unit (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank3.clock_enable));
-  tfa_power_duty #(.GROUP("u_stream_gate"), .RESET("-"), .ENABLE("stream_enable"))
+  tfa_power_duty #(.GROUP("u_stream_gate"), .RESET("-"), .ENABLE("stream_enable"), .GATE("u_stream_gate"))
     u_stream_unit (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable));
-  tfa_power_duty #(.GROUP("u_link_fifo.u_write_gate"), .RESET("-"), .ENABLE("push | core_clear"))
+  tfa_power_duty #(.GROUP("u_link_fifo.u_write_gate"), .RESET("-"), .ENABLE("push | core_clear"), .GATE("u_link_fifo.u_write_gate"))
     u_fifo_unit (.clk(clk_core), .rst_n(core_rst_n), .load(u_link_fifo.write_clock_enable));
   tfa_power_duty #(.DOMAIN("ring"), .GROUP("u_registers.u_write_gate"), .RESET("-"),
-                   .ENABLE("reg_write | ~ring_rst_n"))
+                   .ENABLE("reg_write | ~ring_rst_n"), .GATE("u_registers.u_write_gate"))
     u_ring_unit (.clk(clk_ring), .rst_n(ring_rst_n), .load(u_registers.write_clock_enable));
 
   // ---------------------------------------------------------------------------
@@ -131,13 +132,13 @@ module tfa_power_groups #(
   // ---------------------------------------------------------------------------
 
   for (genvar slot = 0; slot < 3; slot++) begin : g_slot
-    tfa_power_duty #(.GROUP($sformatf("u_ingest0 slot %0d", slot)), .BITS(59), .ENABLE("slot_push[s]"))
+    tfa_power_duty #(.GROUP($sformatf("u_ingest0 slot %0d", slot)), .GATE($sformatf("u_ingest0.g_slot[%0d].u_slot_gate", slot)), .BITS(59), .ENABLE("slot_push[s]"))
       u_port0 (.clk(clk_core), .rst_n(core_rst_n), .load(u_ingest0.slot_push[slot]));
-    tfa_power_duty #(.GROUP($sformatf("u_ingest1 slot %0d", slot)), .BITS(59), .ENABLE("slot_push[s]"))
+    tfa_power_duty #(.GROUP($sformatf("u_ingest1 slot %0d", slot)), .GATE($sformatf("u_ingest1.g_slot[%0d].u_slot_gate", slot)), .BITS(59), .ENABLE("slot_push[s]"))
       u_port1 (.clk(clk_core), .rst_n(core_rst_n), .load(u_ingest1.slot_push[slot]));
-    tfa_power_duty #(.GROUP($sformatf("u_ingest2 slot %0d", slot)), .BITS(59), .ENABLE("slot_push[s]"))
+    tfa_power_duty #(.GROUP($sformatf("u_ingest2 slot %0d", slot)), .GATE($sformatf("u_ingest2.g_slot[%0d].u_slot_gate", slot)), .BITS(59), .ENABLE("slot_push[s]"))
       u_port2 (.clk(clk_core), .rst_n(core_rst_n), .load(u_ingest2.slot_push[slot]));
-    tfa_power_duty #(.GROUP($sformatf("u_ingest3 slot %0d", slot)), .BITS(59), .ENABLE("slot_push[s]"))
+    tfa_power_duty #(.GROUP($sformatf("u_ingest3 slot %0d", slot)), .GATE($sformatf("u_ingest3.g_slot[%0d].u_slot_gate", slot)), .BITS(59), .ENABLE("slot_push[s]"))
       u_port3 (.clk(clk_core), .rst_n(core_rst_n), .load(u_ingest3.slot_push[slot]));
   end
 
@@ -147,7 +148,7 @@ module tfa_power_groups #(
 
   // first transport stage and round-robin pointer of each bank
   for (genvar bank = 0; bank < 4; bank++) begin : g_crossbar
-    tfa_power_duty #(.GROUP($sformatf("u_crossbar stage1 %0d", bank)), .BITS(59), .RESET("2 of 59"),
+    tfa_power_duty #(.GROUP($sformatf("u_crossbar stage1 %0d", bank)), .GATE($sformatf("u_crossbar.g_stage1[%0d].u_stage1_gate", bank)), .BITS(59), .RESET("2 of 59"),
                      .ENABLE("bank_granted[b]"))
       u_stage1 (.clk(clk_core), .rst_n(core_rst_n), .load(u_crossbar.bank_granted[bank]));
   end
@@ -157,19 +158,19 @@ module tfa_power_groups #(
   // ---------------------------------------------------------------------------
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue
-    tfa_power_duty #(.GROUP($sformatf("u_bank0 queue %0d", entry)), .BITS(57),
+    tfa_power_duty #(.GROUP($sformatf("u_bank0 queue %0d", entry)), .GATE($sformatf("u_bank0.g_queue[%0d].u_entry_gate", entry)), .BITS(57),
                      .ENABLE("beat_valid & write pointer = e"))
       u_queue_bank0 (.clk(clk_core), .rst_n(core_rst_n),
                .load(u_bank0.clock_enable & u_bank0.beat_valid & (u_bank0.queue_write_pointer == 2'(entry))));
-    tfa_power_duty #(.GROUP($sformatf("u_bank1 queue %0d", entry)), .BITS(57),
+    tfa_power_duty #(.GROUP($sformatf("u_bank1 queue %0d", entry)), .GATE($sformatf("u_bank1.g_queue[%0d].u_entry_gate", entry)), .BITS(57),
                      .ENABLE("beat_valid & write pointer = e"))
       u_queue_bank1 (.clk(clk_core), .rst_n(core_rst_n),
                .load(u_bank1.clock_enable & u_bank1.beat_valid & (u_bank1.queue_write_pointer == 2'(entry))));
-    tfa_power_duty #(.GROUP($sformatf("u_bank2 queue %0d", entry)), .BITS(57),
+    tfa_power_duty #(.GROUP($sformatf("u_bank2 queue %0d", entry)), .GATE($sformatf("u_bank2.g_queue[%0d].u_entry_gate", entry)), .BITS(57),
                      .ENABLE("beat_valid & write pointer = e"))
       u_queue_bank2 (.clk(clk_core), .rst_n(core_rst_n),
                .load(u_bank2.clock_enable & u_bank2.beat_valid & (u_bank2.queue_write_pointer == 2'(entry))));
-    tfa_power_duty #(.GROUP($sformatf("u_bank3 queue %0d", entry)), .BITS(57),
+    tfa_power_duty #(.GROUP($sformatf("u_bank3 queue %0d", entry)), .GATE($sformatf("u_bank3.g_queue[%0d].u_entry_gate", entry)), .BITS(57),
                      .ENABLE("beat_valid & write pointer = e"))
       u_queue_bank3 (.clk(clk_core), .rst_n(core_rst_n),
                .load(u_bank3.clock_enable & u_bank3.beat_valid & (u_bank3.queue_write_pointer == 2'(entry))));
@@ -192,44 +193,44 @@ module tfa_power_groups #(
   tfa_power_duty #(.GROUP("u_bank3 read pointer"), .BITS(2), .RESET("2 of 2"), .ENABLE("queue_take"))
     u_bank3_read_pointer (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank3.clock_enable & u_bank3.queue_take));
 
-  tfa_power_duty #(.GROUP("u_bank0 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"))
+  tfa_power_duty #(.GROUP("u_bank0 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"), .GATE("u_bank0.u_read_gate"))
     u_bank0_read (.clk(clk_core), .rst_n(core_rst_n),
                   .load(u_bank0.clock_enable & (u_bank0.drain_read | u_bank0.queue_take)));
-  tfa_power_duty #(.GROUP("u_bank1 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"))
+  tfa_power_duty #(.GROUP("u_bank1 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"), .GATE("u_bank1.u_read_gate"))
     u_bank1_read (.clk(clk_core), .rst_n(core_rst_n),
                   .load(u_bank1.clock_enable & (u_bank1.drain_read | u_bank1.queue_take)));
-  tfa_power_duty #(.GROUP("u_bank2 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"))
+  tfa_power_duty #(.GROUP("u_bank2 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"), .GATE("u_bank2.u_read_gate"))
     u_bank2_read (.clk(clk_core), .rst_n(core_rst_n),
                   .load(u_bank2.clock_enable & (u_bank2.drain_read | u_bank2.queue_take)));
-  tfa_power_duty #(.GROUP("u_bank3 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"))
+  tfa_power_duty #(.GROUP("u_bank3 read stage"), .BITS(58), .ENABLE("drain_read | queue_take"), .GATE("u_bank3.u_read_gate"))
     u_bank3_read (.clk(clk_core), .rst_n(core_rst_n),
                   .load(u_bank3.clock_enable & (u_bank3.drain_read | u_bank3.queue_take)));
 
-  tfa_power_duty #(.GROUP("u_bank0 hold stage"), .BITS(58), .ENABLE("read_valid"))
+  tfa_power_duty #(.GROUP("u_bank0 hold stage"), .BITS(58), .ENABLE("read_valid"), .GATE("u_bank0.u_hold_gate"))
     u_bank0_hold (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank0.clock_enable & u_bank0.read_valid));
-  tfa_power_duty #(.GROUP("u_bank1 hold stage"), .BITS(58), .ENABLE("read_valid"))
+  tfa_power_duty #(.GROUP("u_bank1 hold stage"), .BITS(58), .ENABLE("read_valid"), .GATE("u_bank1.u_hold_gate"))
     u_bank1_hold (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank1.clock_enable & u_bank1.read_valid));
-  tfa_power_duty #(.GROUP("u_bank2 hold stage"), .BITS(58), .ENABLE("read_valid"))
+  tfa_power_duty #(.GROUP("u_bank2 hold stage"), .BITS(58), .ENABLE("read_valid"), .GATE("u_bank2.u_hold_gate"))
     u_bank2_hold (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank2.clock_enable & u_bank2.read_valid));
-  tfa_power_duty #(.GROUP("u_bank3 hold stage"), .BITS(58), .ENABLE("read_valid"))
+  tfa_power_duty #(.GROUP("u_bank3 hold stage"), .BITS(58), .ENABLE("read_valid"), .GATE("u_bank3.u_hold_gate"))
     u_bank3_hold (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank3.clock_enable & u_bank3.read_valid));
 
-  tfa_power_duty #(.GROUP("u_bank0 add stage"), .BITS(60), .ENABLE("hold_valid"))
+  tfa_power_duty #(.GROUP("u_bank0 add stage"), .BITS(60), .ENABLE("hold_valid"), .GATE("u_bank0.u_add_gate"))
     u_bank0_add (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank0.clock_enable & u_bank0.hold_valid));
-  tfa_power_duty #(.GROUP("u_bank1 add stage"), .BITS(60), .ENABLE("hold_valid"))
+  tfa_power_duty #(.GROUP("u_bank1 add stage"), .BITS(60), .ENABLE("hold_valid"), .GATE("u_bank1.u_add_gate"))
     u_bank1_add (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank1.clock_enable & u_bank1.hold_valid));
-  tfa_power_duty #(.GROUP("u_bank2 add stage"), .BITS(60), .ENABLE("hold_valid"))
+  tfa_power_duty #(.GROUP("u_bank2 add stage"), .BITS(60), .ENABLE("hold_valid"), .GATE("u_bank2.u_add_gate"))
     u_bank2_add (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank2.clock_enable & u_bank2.hold_valid));
-  tfa_power_duty #(.GROUP("u_bank3 add stage"), .BITS(60), .ENABLE("hold_valid"))
+  tfa_power_duty #(.GROUP("u_bank3 add stage"), .BITS(60), .ENABLE("hold_valid"), .GATE("u_bank3.u_add_gate"))
     u_bank3_add (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank3.clock_enable & u_bank3.hold_valid));
 
-  tfa_power_duty #(.GROUP("u_bank0 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"))
+  tfa_power_duty #(.GROUP("u_bank0 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"), .GATE("u_bank0.u_clear_gate"))
     u_bank0_clear (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank0.clock_enable & ~u_bank0.clear_done));
-  tfa_power_duty #(.GROUP("u_bank1 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"))
+  tfa_power_duty #(.GROUP("u_bank1 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"), .GATE("u_bank1.u_clear_gate"))
     u_bank1_clear (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank1.clock_enable & ~u_bank1.clear_done));
-  tfa_power_duty #(.GROUP("u_bank2 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"))
+  tfa_power_duty #(.GROUP("u_bank2 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"), .GATE("u_bank2.u_clear_gate"))
     u_bank2_clear (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank2.clock_enable & ~u_bank2.clear_done));
-  tfa_power_duty #(.GROUP("u_bank3 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"))
+  tfa_power_duty #(.GROUP("u_bank3 clear"), .BITS(11), .RESET("11 of 11"), .ENABLE("~clear_done"), .GATE("u_bank3.u_clear_gate"))
     u_bank3_clear (.clk(clk_core), .rst_n(core_rst_n), .load(u_bank3.clock_enable & ~u_bank3.clear_done));
 
   // ---------------------------------------------------------------------------
@@ -237,14 +238,14 @@ module tfa_power_groups #(
   // ---------------------------------------------------------------------------
 
   tfa_power_duty #(.GROUP("u_view_ctrl view information"), .BITS(54), .RESET("54 of 54"),
-                   .ENABLE("close_now"))
+                   .ENABLE("close_now"), .GATE("u_view_ctrl.u_view_gate"))
     u_view_information (.clk(clk_core), .rst_n(core_rst_n), .load(u_view_ctrl.close_now));
   tfa_power_duty #(.GROUP("u_view_ctrl status_late"), .BITS(8), .RESET("8 of 8"),
-                   .ENABLE("close_now & close_waited & not 255"))
+                   .ENABLE("close_now & close_waited & not 255"), .GATE("u_view_ctrl.u_late_gate"))
     u_status_late (.clk(clk_core), .rst_n(core_rst_n),
                    .load(u_view_ctrl.close_now & u_view_ctrl.close_waited & (u_view_ctrl.status_late != 8'hFF)));
   tfa_power_duty #(.GROUP("u_view_ctrl status_lost"), .BITS(8), .RESET("8 of 8"),
-                   .ENABLE("close_pending & trigger_edge & not 255"))
+                   .ENABLE("close_pending & trigger_edge & not 255"), .GATE("u_view_ctrl.u_lost_gate"))
     u_status_lost (.clk(clk_core), .rst_n(core_rst_n),
                    .load(u_view_ctrl.close_pending & u_view_ctrl.trigger_edge & (u_view_ctrl.status_lost != 8'hFF)));
   tfa_power_duty #(.GROUP("u_view_ctrl trigger_warmup"), .BITS(2), .RESET("2 of 2"),
@@ -255,10 +256,10 @@ module tfa_power_groups #(
   // Stream path, behind the stream gate
   // ---------------------------------------------------------------------------
 
-  tfa_power_duty #(.GROUP("u_drain position"), .BITS(12), .RESET("12 of 12"), .ENABLE("drain_start | issue"))
+  tfa_power_duty #(.GROUP("u_drain position"), .BITS(12), .RESET("12 of 12"), .ENABLE("drain_start | issue"), .GATE("u_drain.u_position_gate"))
     u_drain_position (.clk(clk_core), .rst_n(core_rst_n),
                       .load(tfa.stream_enable & (u_drain.drain_start | u_drain.issue)));
-  tfa_power_duty #(.GROUP("u_drain request"), .BITS(14), .ENABLE("issue"))
+  tfa_power_duty #(.GROUP("u_drain request"), .BITS(14), .ENABLE("issue"), .GATE("u_drain.u_request_gate"))
     u_drain_request (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable & u_drain.issue));
   tfa_power_duty #(.GROUP("u_drain write_select"), .BITS(6), .RESET("6 of 6"), .ENABLE("capture"))
     u_drain_write_select (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable & u_drain.capture));
@@ -266,49 +267,49 @@ module tfa_power_groups #(
     u_drain_read_select (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable & u_drain.pop));
 
   for (genvar entry = 0; entry < 6; entry++) begin : g_drain_buffer
-    tfa_power_duty #(.GROUP($sformatf("u_drain buffer %0d", entry)), .BITS(66),
+    tfa_power_duty #(.GROUP($sformatf("u_drain buffer %0d", entry)), .GATE($sformatf("u_drain.g_buffer[%0d].u_entry_gate", entry)), .BITS(66),
                      .ENABLE("capture & write_select[e]"))
       u_entry (.clk(clk_core), .rst_n(core_rst_n),
                .load(tfa.stream_enable & u_drain.capture & u_drain.write_select[entry]));
   end
 
-  tfa_power_duty #(.GROUP("u_predictor position"), .BITS(8), .RESET("8 of 8"), .ENABLE("accept"))
+  tfa_power_duty #(.GROUP("u_predictor position"), .BITS(8), .RESET("8 of 8"), .ENABLE("accept"), .GATE("u_predictor.u_position_gate"))
     u_predictor_position (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable & u_predictor.accept));
-  tfa_power_duty #(.GROUP("u_predictor neighbors"), .BITS(128), .ENABLE("median_valid"))
+  tfa_power_duty #(.GROUP("u_predictor neighbors"), .BITS(128), .ENABLE("median_valid"), .GATE("u_predictor.u_neighbor_gate"))
     u_predictor_neighbors (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable & u_predictor.median_valid));
 
   tfa_power_duty #(.GROUP("u_predictor entry 0"), .BITS(134), .RESET("2 of 134"),
-                   .ENABLE("insert | release_entry"))
+                   .ENABLE("insert | release_entry"), .GATE("u_predictor.g_entry[0].u_entry_gate"))
     u_predictor_entry0 (.clk(clk_core), .rst_n(core_rst_n),
                         .load(tfa.stream_enable & (u_predictor.g_entry[0].insert | u_predictor.release_entry)));
   tfa_power_duty #(.GROUP("u_predictor entry 1"), .BITS(134), .RESET("2 of 134"),
-                   .ENABLE("insert | release_entry"))
+                   .ENABLE("insert | release_entry"), .GATE("u_predictor.g_entry[1].u_entry_gate"))
     u_predictor_entry1 (.clk(clk_core), .rst_n(core_rst_n),
                         .load(tfa.stream_enable & (u_predictor.g_entry[1].insert | u_predictor.release_entry)));
   tfa_power_duty #(.GROUP("u_predictor entry 2"), .BITS(134), .RESET("2 of 134"),
-                   .ENABLE("insert | release_entry"))
+                   .ENABLE("insert | release_entry"), .GATE("u_predictor.g_entry[2].u_entry_gate"))
     u_predictor_entry2 (.clk(clk_core), .rst_n(core_rst_n),
                         .load(tfa.stream_enable & (u_predictor.g_entry[2].insert | u_predictor.release_entry)));
   tfa_power_duty #(.GROUP("u_predictor entry 3"), .BITS(134), .RESET("2 of 134"),
-                   .ENABLE("insert | release_entry"))
+                   .ENABLE("insert"), .GATE("u_predictor.g_entry[3].u_entry_gate"))
     u_predictor_entry3 (.clk(clk_core), .rst_n(core_rst_n),
-                        .load(tfa.stream_enable & (u_predictor.g_entry[3].insert | u_predictor.release_entry)));
+                        .load(tfa.stream_enable & u_predictor.g_entry[3].insert));
 
   tfa_power_duty #(.GROUP("u_coder queue 0"), .BITS(134), .RESET("134 of 134"),
-                   .ENABLE("push & slot 0 | pop"))
+                   .ENABLE("push & slot 0 | pop"), .GATE("u_coder.g_queue[0].u_entry_gate"))
     u_coder_queue0 (.clk(clk_core), .rst_n(core_rst_n),
                     .load(tfa.stream_enable & ((u_coder.push & (u_coder.write_slot == 2'd0)) | u_coder.pop)));
-  tfa_power_duty #(.GROUP("u_coder queue 1"), .BITS(134), .RESET("134 of 134"), .ENABLE("push & slot 1"))
+  tfa_power_duty #(.GROUP("u_coder queue 1"), .BITS(134), .RESET("134 of 134"), .ENABLE("push & slot 1"), .GATE("u_coder.g_queue[1].u_entry_gate"))
     u_coder_queue1 (.clk(clk_core), .rst_n(core_rst_n),
                     .load(tfa.stream_enable & u_coder.push & (u_coder.write_slot == 2'd1)));
   tfa_power_duty #(.GROUP("u_coder head_index"), .BITS(2), .RESET("2 of 2"), .ENABLE("issue"))
     u_coder_head (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable & u_coder.issue));
-  tfa_power_duty #(.GROUP("u_coder group"), .BITS(140), .RESET("140 of 140"), .ENABLE("advance & issue"))
+  tfa_power_duty #(.GROUP("u_coder group"), .BITS(140), .RESET("140 of 140"), .ENABLE("advance & issue"), .GATE("u_coder.u_group_gate"))
     u_coder_group (.clk(clk_core), .rst_n(core_rst_n),
                    .load(tfa.stream_enable & u_coder.advance & u_coder.issue));
-  tfa_power_duty #(.GROUP("u_coder lanes"), .BITS(3 + 66 * LANES), .RESET("all"), .ENABLE("advance"))
+  tfa_power_duty #(.GROUP("u_coder lanes"), .BITS(3 + 66 * LANES), .RESET("all"), .ENABLE("advance"), .GATE("u_coder.u_advance_gate"))
     u_coder_lanes (.clk(clk_core), .rst_n(core_rst_n), .load(tfa.stream_enable & u_coder.advance));
-  tfa_power_duty #(.GROUP("u_coder k_state"), .BITS(20), .RESET("20 of 20"), .ENABLE("advance & group_any"))
+  tfa_power_duty #(.GROUP("u_coder k_state"), .BITS(20), .RESET("20 of 20"), .ENABLE("advance & group_any"), .GATE("u_coder.u_k_gate"))
     u_coder_k_state (.clk(clk_core), .rst_n(core_rst_n),
                      .load(tfa.stream_enable & u_coder.advance & u_coder.group_any));
 
@@ -323,25 +324,25 @@ module tfa_power_groups #(
     u_packer_offset (.clk(clk_core), .rst_n(core_rst_n),
                      .load(tfa.stream_enable & (u_packer.fresh_next | u_packer.emit)));
   tfa_power_duty #(.GROUP("u_packer output 0"), .BITS(65), .RESET("65 of 65"),
-                   .ENABLE("emit & slot 0 | pop"))
+                   .ENABLE("emit & slot 0 | pop"), .GATE("u_packer.g_output[0].u_entry_gate"))
     u_packer_output0 (.clk(clk_core), .rst_n(core_rst_n),
                       .load(tfa.stream_enable & ((u_packer.window_emit & (u_packer.output_slot == 2'd0))
                                              | u_packer.output_pop)));
   tfa_power_duty #(.GROUP("u_packer output 1"), .BITS(65), .RESET("65 of 65"),
-                   .ENABLE("emit & slot 1 | pop"))
+                   .ENABLE("emit & slot 1 | pop"), .GATE("u_packer.g_output[1].u_entry_gate"))
     u_packer_output1 (.clk(clk_core), .rst_n(core_rst_n),
                       .load(tfa.stream_enable & ((u_packer.window_emit & (u_packer.output_slot == 2'd1))
                                              | u_packer.output_pop)));
-  tfa_power_duty #(.GROUP("u_packer output 2"), .BITS(65), .RESET("65 of 65"), .ENABLE("emit & slot 2"))
+  tfa_power_duty #(.GROUP("u_packer output 2"), .BITS(65), .RESET("65 of 65"), .ENABLE("emit & slot 2"), .GATE("u_packer.g_output[2].u_entry_gate"))
     u_packer_output2 (.clk(clk_core), .rst_n(core_rst_n),
                       .load(tfa.stream_enable & u_packer.window_emit & (u_packer.output_slot == 2'd2)));
 
   tfa_power_duty #(.GROUP("u_framer fifo_word"), .BITS(66), .RESET("66 of 66"),
-                   .ENABLE("load_header | load_payload | load_trailer"))
+                   .ENABLE("load_header | load_payload | load_trailer"), .GATE("u_framer.u_word_gate"))
     u_framer_word (.clk(clk_core), .rst_n(core_rst_n),
                    .load(tfa.stream_enable & (u_framer.load_header | u_framer.load_payload | u_framer.load_trailer)));
   tfa_power_duty #(.GROUP("u_framer payload_words"), .BITS(13), .RESET("13 of 13"),
-                   .ENABLE("load_header | load_payload"))
+                   .ENABLE("load_header | load_payload"), .GATE("u_framer.u_count_gate"))
     u_framer_count (.clk(clk_core), .rst_n(core_rst_n),
                     .load(tfa.stream_enable & (u_framer.load_header | u_framer.load_payload)));
 
@@ -389,7 +390,7 @@ module tfa_power_groups #(
   // Registers and crossings
   // ---------------------------------------------------------------------------
 
-  tfa_power_duty #(.GROUP("u_registers core copy"), .BITS(14), .RESET("14 of 14"), .ENABLE("cfg_loaded"))
+  tfa_power_duty #(.GROUP("u_registers core copy"), .BITS(14), .RESET("14 of 14"), .ENABLE("cfg_loaded"), .GATE("u_registers.u_copy_gate"))
     u_core_copy (.clk(clk_core), .rst_n(core_rst_n), .load(u_registers.cfg_loaded));
   tfa_power_duty #(.GROUP("u_registers status_hold"), .BITS(24), .ENABLE("status_start"))
     u_status_hold (.clk(clk_core), .rst_n(core_rst_n), .load(u_registers.status_start));
