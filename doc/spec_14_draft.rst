@@ -231,4 +231,8 @@ With the repair of release 1.2 unchanged, the placed area would be about
 795,000 um2 (an estimate). The synthesis estimate of the layout meets the
 core clock with 0.01 ns to spare, against 0.05 ns for release 1.2. That
 estimate uses ideal clocks, so the earlier clock pins of the gates are not in
-it.
+it. Timed at the slow corner with ideal clocks, the worst enable of a group
+gate has 4.0 ns of setup slack at its gate (an ingest slot, from ``roN_valid``
+with its 4.5 ns input delay), and the crossbar gates 5.4 ns. The reset term of
+the enables starts at the core reset synchronizer and runs through the core
+reset tree, so it is timed once that tree is built.
