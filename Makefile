@@ -29,7 +29,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
         stream-compare stream-compare-fault stream-compare-edge register-compare register-compare-fault \
-        density drc-extra signoff clean FORCE enable-duty
+        density drc-extra signoff clean FORCE enable-duty enable-duty-fault
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -110,6 +110,18 @@ enable-duty:
 	if [ '$(DUTY_RUN)' = '+test=workload' ]; then \
 	    cp $(POWER)/enable_duty_$(DUTY_NAME).txt tests/power/enable_duty.txt; fi
 	tail -n 1 $(POWER)/enable_duty_$(DUTY_NAME).txt
+
+# The table must fail on a copy of the workload's log in which the view
+# information gate passed one edge inside an idle window
+enable-duty-fault: enable-duty
+	mkdir -p build/faults
+	sed -E 's/^(GATE\t.*u_view_ctrl\.u_view_gate\.u_gate\.u_power_duty\t[0-9]+\t[0-9]+\t)0$$/\11/' \
+	    $(POWER)/workload.log > build/faults/duty.log
+	grep -qP 'u_view_gate\.u_gate\.u_power_duty.*\t1$$' build/faults/duty.log
+	if $(PYTHON) tests/power/duty_table.py build/faults/duty.log --command fault --run fault \
+	    > build/faults/duty.txt; then echo "the duty table missed a gate running while idle"; exit 1; fi
+	grep '^problem' build/faults/duty.txt
+	grep -q '^problem: u_view_ctrl.u_view_gate ran in an idle window$$' build/faults/duty.txt
 
 # ---------------------------------------------------------------- synthesis --
 $(STAMPS)/synth.sum: FORCE
