@@ -23,13 +23,6 @@ proc edge_reach {rows edge} {
     expr {$last * [lindex [dict get $pin_edges $edge] 1]}
 }
 
-# The L-shaped core is the rectangle inside the margins less the notch, so
-# for a given height the width follows from the area, and the other way round
-proc width_for_height {height area margin_x margin_y notch} {
-    expr {($area + 2 * $margin_x * ($height - 2 * $margin_y))
-          / ((1 - $notch * $notch) * $height - 2 * $margin_y)}
-}
-
 proc snap_down {value step origin} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
@@ -135,8 +128,7 @@ read_sdc $func_sdc
 # Outline
 # ===========================================================================
 
-# Sized from the cells as they will be placed, scan twins and tie cells
-# included, so that the utilization target holds for the placed design
+# Cell and macro area, scan twins and tie cells included
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -159,8 +151,6 @@ set row_h     [expr {double([$site getHeight]) / $dbu}]
 set margin_x  [expr {ceil($core_margin / $site_w) * $site_w}]
 set margin_y  [expr {ceil($core_margin / $row_h) * $row_h}]
 
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-
 set vb_master [$db findMaster $view_buffer]
 set lb_master [$db findMaster $line_buffer]
 set vb_w      [expr {double([$vb_master getWidth]) / $dbu}]
@@ -178,20 +168,11 @@ set width_min  [expr {max((2 * $vb_w + $bank_gap + 2 * $margin_x) / (1 - $notch_
 set height_min [expr {max((2 * $vb_w + $bank_gap + 2 * $margin_y) / (1 - $notch_share),
                           ($bank_long + $margin_y + $ver_span) / $notch_share)}]
 
-# Square outline: (1 - n^2) s^2 - 2 (mx + my) s + 4 mx my = area
-set a    [expr {1 - $notch_share * $notch_share}]
-set b    [expr {2 * ($margin_x + $margin_y)}]
-set side [expr {($b + sqrt($b * $b - 4 * $a * (4 * $margin_x * $margin_y - $l_area))) / (2 * $a)}]
-set die_w $side
-set die_h $side
-if {$die_h < $height_min} {
-    set die_h $height_min
-    set die_w [width_for_height $die_h $l_area $margin_x $margin_y $notch_share]
-}
-if {$die_w < $width_min} {
-    set die_w $width_min
-    set die_h [expr {max($height_min,
-                         [width_for_height $die_w $l_area $margin_y $margin_x $notch_share])}]
+# The die must still hold both arms and their pin strips
+lassign $die_size die_w die_h
+if {$die_w < $width_min || $die_h < $height_min} {
+    error [format "die %.2f x %.2f um is below the arms' minimum of %.2f x %.2f um" \
+               $die_w $die_h $width_min $height_min]
 }
 
 set die_w   [expr {ceil($die_w / $site_w) * $site_w}]

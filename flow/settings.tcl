@@ -36,7 +36,9 @@ set dont_use      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Floorplan
 # ===========================================================================
 
-set utilization      0.52
+# Outline of release 1.0, sized at 52% utilization from its netlist. Later
+# releases keep it, so that the abstract stays a drop-in for the chip.
+set die_size         {2680.80 2683.80}
 set notch_share      0.40
 set core_margin      10.0
 set site_name        CoreSite
