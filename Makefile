@@ -106,13 +106,18 @@ enable-duty:
 	$(call SIMULATE,$(POWER)/files.f,tfa_tb,$(DUTY_RUN) +period_ns=10) > $(POWER)/$(DUTY_NAME).log 2>&1 \
 	    || { tail -n 20 $(POWER)/$(DUTY_NAME).log; exit 1; }
 	$(PYTHON) tests/power/duty_table.py $(POWER)/$(DUTY_NAME).log --command 'make enable-duty' \
-	    --run '$(DUTY_RUN) +period_ns=10' > $(POWER)/enable_duty_$(DUTY_NAME).txt
+	    --run '$(DUTY_RUN) +period_ns=10' $(DUTY_SHUT) > $(POWER)/enable_duty_$(DUTY_NAME).txt
 	if [ '$(DUTY_RUN)' = '+test=workload' ]; then \
 	    cp $(POWER)/enable_duty_$(DUTY_NAME).txt tests/power/enable_duty.txt; fi
 	tail -n 1 $(POWER)/enable_duty_$(DUTY_NAME).txt
 
+# The link FIFO's write gate alone stays shut in a core reset, so that words
+# the link side still reads are not overwritten
+DUTY_SHUT := --shut-in-reset u_link_fifo.u_write_gate
+
 # The table must fail on a copy of the workload's log in which the view
-# information gate passed one edge inside an idle window
+# information gate passed one edge inside an idle window, and on one in which
+# that gate passed no edge in reset
 enable-duty-fault: enable-duty
 	mkdir -p build/faults
 	sed -E 's/^(GATE\t.*u_view_ctrl\.u_view_gate\.u_gate\.u_power_duty\t[0-9]+\t[0-9]+\t)0$$/\11/' \
@@ -122,6 +127,14 @@ enable-duty-fault: enable-duty
 	    > build/faults/duty.txt; then echo "the duty table missed a gate running while idle"; exit 1; fi
 	grep '^problem' build/faults/duty.txt
 	grep -q '^problem: u_view_ctrl.u_view_gate ran in an idle window$$' build/faults/duty.txt
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "DUTY" && $$13 == "u_view_ctrl.u_view_gate") shut = $$9; next } \
+	    $$1 == "GATE" && $$2 ~ /u_view_ctrl\.u_view_gate\.u_gate\.u_power_duty$$/ { $$4 -= shut } { print }' \
+	    $(POWER)/workload.log $(POWER)/workload.log > build/faults/duty_reset.log
+	! cmp -s $(POWER)/workload.log build/faults/duty_reset.log
+	if $(PYTHON) tests/power/duty_table.py build/faults/duty_reset.log --command fault --run fault \
+	    $(DUTY_SHUT) > build/faults/duty_reset.txt; then echo "the duty table missed a gate shut in reset"; exit 1; fi
+	grep '^problem' build/faults/duty_reset.txt
+	grep -q '^problem: u_view_ctrl.u_view_gate stays shut in reset$$' build/faults/duty_reset.txt
 
 # ---------------------------------------------------------------- synthesis --
 $(STAMPS)/synth.sum: FORCE

@@ -36,6 +36,8 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--command", required=True, help="command named on the first line")
     parser.add_argument("--run", required=True, help="plusargs of the bench run")
+    parser.add_argument("--shut-in-reset", action="append", default=[],
+                        help="gate that may stay shut in reset (repeatable)")
     arguments = parser.parse_args()
 
     groups = []
@@ -104,6 +106,8 @@ def main():
                 in_reset = "open"
             elif extra in (0, 1):
                 in_reset = "shut"
+                if path not in arguments.shut_in_reset:
+                    problems.append(f"{path} stays shut in reset")
             else:
                 problems.append(f"{path} passes {extra} edges beside its group's loads")
         if idle:
