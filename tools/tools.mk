@@ -15,6 +15,9 @@ SYNTH_VERSION    = gatesyn --version
 LAYOUT           = LAYOUT_TOOL_OPTIONS=tools/layout_options.tcl \
                    laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 LAYOUT_VERSION   = laypnr -version
+# $(call REPAIR_COUNTS,STAGE_DIR,OUT): inserted and removed cells of each
+# command, read from the stage logs of a layout build folder
+REPAIR_COUNTS    = $(PYTHON) tools/repair_log.py $(1) $(2)
 
 # --------------------------------------------------------------- simulation --
 IHP_CELL_MODELS  = -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
