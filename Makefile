@@ -451,6 +451,55 @@ check-views-abstract-fault:
 power-sources: $(BUILD)/final/6_final.odb
 	$(PYTHON) flow/power_sources.py $(BUILD)/final/6_final.def signoff/tfa_power.toml
 
+# ------------------------------------------------------------------ power --
+# Power of a sign-off run by group, unit and cell class, with the repair
+# buffers by cause and the tie cells by what they tie, written to
+# build/power/breakdown.txt. POWER_DIR is the power folder of the sign-off
+# run, DEF the final layout it judged, and STAGE_DIR the build folder of the
+# synthesis and layout stages that made it. The clock-pin power of the
+# flip-flops is computed by the timer on the run's own netlist, parasitics
+# and activity.
+POWER_DIR  ?= build/signoff/tfa/power
+DEF        ?= $(BUILD)/final/6_final.def
+STAGE_DIR  ?= $(BUILD)
+POWER_OUT  := build/power
+POWER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+# $(call POWER_BREAKDOWN,INSTANCES,REPORT)
+POWER_BREAKDOWN = $(PYTHON) flow/power_breakdown.py --instances $(1) --report $(POWER_DIR)/../report.json \
+                  --def $(DEF) $(foreach lef,$(POWER_LEFS),--lef $(lef)) --synthesis $(STAGE_DIR)/synth/tfa.v \
+                  --stage floorplan=$(STAGE_DIR)/floorplan/1_floorplan.def --stage place=$(STAGE_DIR)/place/3_place.def \
+                  --stage cts=$(STAGE_DIR)/cts/4_cts.def --stage route=$(STAGE_DIR)/route/5_route.def \
+                  --stage-log $(POWER_OUT)/stage_repairs.tsv --clock-pins $(POWER_OUT)/clock_pins.tsv --output $(2)
+
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(call REPAIR_COUNTS,$(STAGE_DIR),$(POWER_OUT)/stage_repairs.tsv)
+	POWER_RUN=$(POWER_DIR)/.. POWER_CLOCK_PINS=$(POWER_OUT)/clock_pins.tsv \
+	    openroad -no_splash -threads $(THREADS) -exit flow/power_clock_pins.tcl > $(POWER_OUT)/clock_pins.log 2>&1 \
+	    || { tail -n 5 $(POWER_OUT)/clock_pins.log; exit 1; }
+	$(call POWER_BREAKDOWN,$(POWER_DIR)/instances.tsv,$(POWER_OUT)/breakdown.txt) \
+	    || { sed -n '/^Checks/,$$p' $(POWER_OUT)/breakdown.txt; exit 1; }
+	sed -n '/^Checks/,$$p' $(POWER_OUT)/breakdown.txt
+
+# The breakdown must fail on a power table without the SRAM rows, which no
+# longer adds up to the run's total, and on one without its leakage column
+power-breakdown-fault: power-breakdown
+	mkdir -p build/faults
+	grep -v 'RM_IHPSG13_' $(POWER_DIR)/instances.tsv > build/faults/power_no_sram.tsv
+	cut -f 1-4,6 $(POWER_DIR)/instances.tsv > build/faults/power_no_leakage.tsv
+	if $(call POWER_BREAKDOWN,build/faults/power_no_sram.tsv,build/faults/power_no_sram.txt); then \
+	    echo "the breakdown missed a table without the SRAM rows"; exit 1; fi
+	grep '^FAIL' build/faults/power_no_sram.txt
+	grep -q '^FAIL total: ' build/faults/power_no_sram.txt
+	grep -q '^FAIL instances: .* 0 only in the table, 10 only in the layout' build/faults/power_no_sram.txt
+	if $(call POWER_BREAKDOWN,build/faults/power_no_leakage.tsv,build/faults/power_no_leakage.txt); then \
+	    echo "the breakdown missed a table without its leakage column"; exit 1; fi
+	grep '^FAIL' build/faults/power_no_leakage.txt
+	grep -q '^FAIL inputs: .*no column leakage_w' build/faults/power_no_leakage.txt
+
 # ------------------------------------------------------------- own checks --
 check-floorplan: $(BUILD)/place/3_place.odb
 	openroad -no_splash -exit flow/check_floorplan.tcl > $(BUILD)/place/check.log 2>&1 \
