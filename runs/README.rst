@@ -36,6 +36,7 @@ clocks-01         63c100c  final       n/a               n/a         n/a        
 signoff-06        21c94c2  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
 eco-change1-01    073826c  ECO         +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
 signoff-07        073826c  sign-off    +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
+power-01          dcf6900  power       n/a               n/a         n/a        n/a       n/a    878,315 um2, 52.2%
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -55,4 +56,6 @@ abstract, not the block, and have no row. Run signoff-07 signed off release
 1.1 and the ECO of change 1 side by side; its row gives the ECO, and release
 1.1 kept the figures of signoff-06. Run eco-change1-01 is the ECO stage of
 that run, with the sign-off timing of its layout. runs/signoff.csv holds the
-ECO's figures under the name tfa-eco, recorded on the same ECO layout.
+ECO's figures under the name tfa-eco, recorded on the same ECO layout. Run
+power-01 breaks down the power and cells of the ECO layout of signoff-07 and
+gives no timing of its own.
