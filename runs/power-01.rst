@@ -126,7 +126,51 @@ against about 1.5 uW behind a bank's clock gate (section 3).
 2.2 Register groups under one enable
 ------------------------------------
 
-This subsection takes the register-group enable analysis of the same run.
+Every group of registers that loads under one enable was counted on the
+RTL of release 1.2's function with the same workload run (``make
+enable-duty`` at commit 703e8f7, the simulator, RTL with ideal clocks). A
+monitor bound into the top counts, for each group, the edges of its domain
+clock, the edges at which it loads, those in reset and those inside the
+testbench's idle windows, in which every unit is idle. The whole table of
+121 groups and 7 unit gates is kept as ``runs/power-01-enable-duty.txt``,
+and the groups are summed by unit in the following table. Duty is the share
+of the domain's clock edges outside reset in which the group loads, and the
+weighted duty weighs each group by its bits.
+
+==========  ===============  ======  =====  ============  ========  ==================================
+Domain      Unit             Groups  Bits   Duty (%)      Weighted  Loads while every unit is idle
+==========  ===============  ======  =====  ============  ========  ==================================
+clk_core    ``u_ingest0``    3       177    0.0 to 18.0   6.0       None
+clk_core    ``u_ingest1``    3       177    0.0 to 9.0    6.0       None
+clk_core    ``u_ingest2``    3       177    0.0 to 9.0    6.0       None
+clk_core    ``u_ingest3``    3       177    6.0           6.0       None
+clk_core    ``u_crossbar``   4       236    18.0          18.0      None
+clk_core    ``u_bank0``      10      419    2.3 to 22.5   12.2      None
+clk_core    ``u_bank1``      10      419    2.3 to 22.5   12.2      None
+clk_core    ``u_bank2``      10      419    2.3 to 22.5   12.2      None
+clk_core    ``u_bank3``      10      419    2.3 to 22.5   12.2      None
+clk_core    ``u_view_ctrl``  4       72     0.0 to 0.01   0.01      None
+clk_core    ``u_drain``      10      434    3.0 to 18.0   4.3       None
+clk_core    ``u_predictor``  6       672    18.0 to 36.0  21.6      None
+clk_core    ``u_coder``      6       565    18.0 to 36.2  27.5      None
+clk_core    ``u_packer``     6       372    0.0 to 36.2   16.8      None
+clk_core    ``u_framer``     2       79     15.6          15.6      None
+clk_core    ``u_link_fifo``  17      1,060  0.01 to 0.98  0.98      None
+clk_core    ``u_registers``  3       42     0.0 to 8.3    4.8       ``status_hold``, 13 loads
+clk_link    ``u_link_fifo``  4       81     0.01 to 99.9  22.0      Link flags, 125 loads
+clk_ring    ``u_registers``  6       63     0.0 to 33.3   12.7      Status snapshots, 14 loads
+clk_ring    ``u_ring_stop``  1       8      0.06          0.06      None
+Sum                          121     6,068
+==========  ===============  ======  =====  ============  ========  ==================================
+
+Each of the 6,068 bits holds through a multiplexer in release 1.2, because
+the flip-flops have no enable, and the bits load at a duty of 11.9%
+weighted by bits. Only ``status_hold`` in the core domain, the status snapshots of the ring
+domain and the link flags load while every unit is idle, so they cannot sit
+behind a gate that the activity bench holds shut then (design review,
+PR-1). Groups with a reset hold their reset value while their domain reset is
+asserted, and the groups without a reset (the bank pipeline stages, the
+FIFO memory and the coder queues among them) hold their value then.
 
 3. Power by unit
 ================
