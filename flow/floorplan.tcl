@@ -175,8 +175,14 @@ if {$die_w < $width_min || $die_h < $height_min} {
                $die_w $die_h $width_min $height_min]
 }
 
-set die_w   [expr {ceil($die_w / $site_w) * $site_w}]
-set die_h   [expr {ceil($die_h / $row_h) * $row_h}]
+# A whole number of sites and rows, as the outline of release 1.0 is
+if {abs($die_w / $site_w - round($die_w / $site_w)) > 1e-6
+    || abs($die_h / $row_h - round($die_h / $row_h)) > 1e-6} {
+    error [format "die %.2f x %.2f um is not a whole number of %.2f um sites and %.2f um rows" \
+               $die_w $die_h $site_w $row_h]
+}
+set die_w   [expr {round($die_w / $site_w) * $site_w}]
+set die_h   [expr {round($die_h / $row_h) * $row_h}]
 set notch_x [expr {round((1 - $notch_share) * $die_w / $site_w) * $site_w}]
 set notch_y [expr {round((1 - $notch_share) * $die_h / $row_h) * $row_h}]
 set core_x0 $margin_x
