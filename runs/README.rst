@@ -36,7 +36,8 @@ clocks-01         63c100c  final       n/a               n/a         n/a        
 signoff-06        21c94c2  sign-off    +1.277 ns         0           +0.027 ns  0         0      877,903 um2, 52.2%
 eco-change1-01    073826c  ECO         +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
 signoff-07        073826c  sign-off    +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
-power-01          dcf6900  power       n/a               n/a         n/a        n/a       n/a    878,315 um2, 52.2%
+power-01          50f662b  power       n/a               n/a         n/a        n/a       n/a    878,315 um2, 52.2%
+power-02          c7689d1  final       +1.478 ns         0           +0.047 ns  n/a       n/a    810,329 um2, 51.0%
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -58,4 +59,7 @@ abstract, not the block, and have no row. Run signoff-07 signed off release
 that run, with the sign-off timing of its layout. runs/signoff.csv holds the
 ECO's figures under the name tfa-eco, recorded on the same ECO layout. Run
 power-01 breaks down the power and cells of the ECO layout of signoff-07 and
-gives no timing of its own.
+gives no timing of its own. Run power-02 is the first layout of the gated
+netlist of release 2.0, judged by the sign-off command's slack, clocks,
+electrical, power, placement and frozen checks only; it was not routed
+through fill and DRC.

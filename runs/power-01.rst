@@ -17,7 +17,7 @@ so that every figure is taken the same way.
 1. Run
 ======
 
-``make power-breakdown`` (commit dcf6900) wrote every figure of this record
+``make power-breakdown`` (commit 50f662b) wrote every figure of this record
 into ``build/power/breakdown.txt``, which is kept beside it as
 ``power-01-breakdown.txt``. It ran on 3 threads in 68 seconds::
 
