@@ -80,3 +80,7 @@ MUTANT_PROOF     = tools/prove_mutant.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
 # $(call ECO_COMPARE,GOLDEN,CANDIDATE,OUT,OPTIONS): registers whose next
 # state differs between two netlists, by equivalence register by register
 ECO_COMPARE      = $(PYTHON) tools/eco_compare.py $(1) $(2) $(3) --threads $(THREADS) $(4)
+
+# ------------------------------------------------------------------ repairs --
+# $(call REPAIR_CENSUS,BUILD): buffers that each layout repair added, by cause
+REPAIR_CENSUS    = $(PYTHON) tools/repair_census.py $(1)
