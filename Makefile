@@ -281,6 +281,11 @@ register-compare-fault: $(COMPARE_GOLDEN) $(COMPARE_CANDIDATE) $(COMPARE_EXPECT)
 	        || { echo "the register compare did not name $$name"; exit 1; }; \
 	done < $(COMPARE_FAULT)/swapped.txt
 	grep -qx 'FAIL eco compare: 2 problems' $(COMPARE_FAULT)/compare.log
+# Buffers that each layout repair step added or removed, by cause, from the
+# census lines of the stage logs, and the final layout's cells by class
+.PHONY: repair-census
+repair-census: $(BUILD)/final/6_final.odb
+	$(call REPAIR_CENSUS,$(BUILD)) | tee $(BUILD)/final/repair_census.rpt
 
 # Metal and active fill of the GDS, with the L as the block's boundary
 $(STAMPS)/fill.sum: $(BUILD)/final/6_final.odb FORCE

@@ -43,6 +43,7 @@ set block [ord::get_db_block]
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$cts_tool_options
+repair_census cts/clock_tree
 foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -50,6 +51,7 @@ foreach mode {func shift} {
 
 estimate_parasitics -placement
 repair_clock_nets
+repair_census cts/clock_nets
 
 
 # ===========================================================================
@@ -125,6 +127,7 @@ foreach net [$block getNets] {
     incr split
 }
 puts [format "clock nets split      %6d" $split]
+repair_census cts/macro_clocks
 detailed_placement
 
 # ===========================================================================
@@ -144,7 +147,9 @@ estimate_parasitics -placement
 # aims past zero. Hold into the macros needs a margin of 0.1 ns. Both modes
 # are repaired together, so that the chains get their hold buffers too.
 repair_timing -setup -setup_margin 0.2
+repair_census cts/repair_setup
 repair_timing -hold -hold_margin 0.1
+repair_census cts/repair_hold
 
 detailed_placement
 check_placement

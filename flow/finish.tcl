@@ -44,6 +44,7 @@ set fill_cells  {sg13g2_fill_2 sg13g2_fill_1}
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 filler_placement $fill_cells
 check_placement
+repair_census final
 
 add_global_connection -net VDD -pin_pattern {^VDD$}       -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -119,25 +120,33 @@ proc group_slacks {delay scene} {
 set dbu        [$block getDefUnits]
 set cell_count 0
 set cell_area  0.0
-set fill_count 0
-set decap_count 0
+set classes    [dict create flop {0 0.0} clock {0 0.0} logic {0 0.0} repair {0 0.0} \
+                    tie {0 0.0} antenna {0 0.0} decap {0 0.0} fill {0 0.0}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] in $fill_cells} {
-        incr fill_count
-    } elseif {[$master getName] in $decap_cells} {
-        incr decap_count
-    } elseif {![$master isBlock]} {
+    set class  [cell_class $inst]
+    if {$class eq "macro"} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lassign [dict get $classes $class] count class_area
+    dict set classes $class [list [incr count] [expr {$class_area + $area}]]
+    if {$class ni {decap fill}} {
         incr cell_count
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 
 set report [open $out_dir/final.rpt w]
 puts $report [format "%-24s %12d"       "cells" $cell_count]
 puts $report [format "%-24s %12.0f um2" "cell area" $cell_area]
-puts $report [format "%-24s %12d"       "fill cells" $fill_count]
-puts $report [format "%-24s %12d"       "decap cells" $decap_count]
+puts $report [format "%-24s %12d"       "fill cells" [lindex [dict get $classes fill] 0]]
+puts $report [format "%-24s %12d"       "decap cells" [lindex [dict get $classes decap] 0]]
+puts $report ""
+puts $report [format "%-24s %12s %12s" class cells "area (um2)"]
+dict for {class figures} $classes {
+    puts $report [format "%-24s %12d %12.0f" $class {*}$figures]
+}
 puts $report ""
 puts $report [format "%-14s %-12s %-6s %10s %12s" "path group" scene check "WNS (ns)" "TNS (ns)"]
 foreach {scene delay check} {func_slow max setup func_fast max setup func_slow min hold func_fast min hold

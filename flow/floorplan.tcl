@@ -71,6 +71,7 @@ set pin_rows [read_pin_order $pin_order_file $block]
 
 # Tie cells, one per load
 repair_tie_fanout
+repair_census floorplan/tie_fanout
 
 # ===========================================================================
 # Scan flip-flops
@@ -120,6 +121,7 @@ foreach name [lsort -dictionary $flop_names] {
     incr swapped
 }
 puts [format "scan flip-flops       %6d" $swapped]
+repair_census floorplan/scan_flops
 
 # The constraints name flip-flops, so they are read once the twins stand
 read_sdc $func_sdc

@@ -143,6 +143,7 @@ foreach inst [$block getInsts] {
 # ===========================================================================
 
 global_placement -timing_driven -density $place_density {*}$place_tool_options
+repair_census place/global_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
@@ -154,6 +155,7 @@ foreach inst [$block getInsts] {
 # ===========================================================================
 
 source $flow_dir/scan_stitch.tcl
+repair_census place/scan_stitch
 
 # scan_en, test_mode and scan_in are held at 0 by case analysis in the
 # functional mode, which would leave their ports without buffers and their
@@ -162,7 +164,9 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 buffer_ports
+repair_census place/buffer_ports
 repair_design
+repair_census place/repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 
 detailed_placement

@@ -112,13 +112,16 @@ foreach mode {func shift} {
     unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 }
 repair_design
+repair_census route/repair_design
 set_mode func
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 set_mode shift
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_mode func
 repair_timing -setup -setup_margin 0.1
+repair_census route/repair_setup
 repair_timing -hold -hold_margin 0.1
+repair_census route/repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -128,6 +131,7 @@ estimate_parasitics -global_routing
 # ===========================================================================
 
 repair_antennas sg13g2_antennanp -ratio_margin 20
+repair_census route/antennas
 check_placement
 estimate_parasitics -global_routing
 
@@ -239,6 +243,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     detailed_route {*}$route_args
 }
+repair_census route/detailed_route
 
 # ===========================================================================
 # Reports

@@ -168,6 +168,80 @@ proc l_core_area {block} {
              * ([$core yMax] - min($inner_y, [$core yMax]))) / $dbu / $dbu}
 }
 
+# Class of a cell. Synthesis names its cells _N_ or after their register,
+# and the layout names each buffer after the step that made it, so a buffer
+# or inverter under another name was added by a layout repair.
+proc cell_class {inst} {
+    set master [$inst getMaster]
+    set cell   [$master getName]
+    set name   [$inst getName]
+    if {[$master isBlock]} {
+        return macro
+    }
+    switch -regexp -- $cell {
+        {^sg13g2_fill_}           { return fill }
+        {^sg13g2_decap_}          { return decap }
+        {^sg13g2_tie(hi|lo)$}     { return tie }
+        {^sg13g2_antenna}         { return antenna }
+        {^sg13g2_s?lgcp_}         { return clock }
+        {^sg13g2_(s?df|dl[hl])}   { return flop }
+        {^sg13g2_(buf|inv|dlygate)} {}
+        default                   { return logic }
+    }
+    if {[regexp {^(clkbuf|clock_split)} $name]} {
+        return clock
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return clock
+        }
+    }
+    if {[regexp {^_[0-9]+_$|\$} $name]} {
+        return logic
+    }
+    return repair
+}
+
+# Cause of a repair buffer, from the prefix that its step gives its name
+proc repair_cause {name} {
+    regexp {^([a-z_]+?)_?[0-9]} $name -> prefix
+    switch -- [expr {[info exists prefix] ? $prefix : ""}] {
+        input - output   { return port }
+        scan_en_buffer   { return scan_enable }
+        rebuffer         { return rebuffer }
+        fanout           { return fanout }
+        load_slew        { return slew }
+        max_cap          { return capacitance }
+        wire             { return wire }
+        hold             { return hold }
+        split            { return setup }
+        default          { return other }
+    }
+}
+
+# One line of cell counts by class and of repair buffers by cause, which
+# the repair census reads from the stage logs after each step
+proc repair_census {step} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDefUnits]
+    set counts [dict create flop 0 clock 0 logic 0 tie 0 antenna 0 repair 0]
+    set area   0.0
+    foreach inst [$block getInsts] {
+        set class [cell_class $inst]
+        if {$class in {macro fill decap}} {
+            continue
+        }
+        dict incr counts $class
+        if {$class eq "repair"} {
+            dict incr counts repair.[repair_cause [$inst getName]]
+        }
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts "census $step area [format %.0f $area] $counts"
+}
+
 # Written pin order, one row a port bit: edge, slot and port. A bus written
 # as NAME[first:last] fills consecutive slots from the slot of its row.
 # Every signal port of the block must stand in it exactly once, each in a
