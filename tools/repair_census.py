@@ -27,6 +27,7 @@ MESSAGES = {
     "resized":        r"\[INFO RSZ-0(?:039|051|132)\] Resized (\d+) instances",
     "ties_merged":    r"\[INFO RSZ-9910\] Removed (\d+) tie cells",
     "ties_inserted":  r"\[INFO RSZ-0042\] Inserted (\d+) tie",
+    "splits_removed": r"^fanout splits removed +(\d+)",
 }
 
 
@@ -76,11 +77,11 @@ def main():
         for key, label in (("found_slew", "slew"), ("found_fanout", "fanout"), ("found_cap", "cap"),
                            ("found_noise", "crosstalk nets"), ("found_hold", "hold ends"),
                            ("resized", "resized"), ("removed", "buffers removed"),
-                           ("ties_merged", "ties merged")):
+                           ("ties_merged", "ties merged"), ("splits_removed", "fanout splits removed")):
             if found.get(key):
                 notes.append(f"{found[key]} {label}")
         if found.get("inserted") and name.endswith("repair_design") and not limits:
-            notes.append(f"{found['inserted']} buffers with no limit broken")
+            notes.append(f"{found['inserted']} buffers inserted with no limit broken")
         print(row + "   " + ", ".join(notes))
         previous = counts
 
