@@ -43,6 +43,14 @@ set block [ord::get_db_block]
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$cts_tool_options
+
+# The 101 link registers sit within about 600 by 300 um, and the tree builder
+# may group them into clusters of four to six, which gives four levels and
+# 0.72 to 0.75 ns of insertion at this stage, over the target. Built again
+# with clusters up to 100 um across, the link tree had three levels and 0.51
+# to 0.58 ns on the placements tried.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 100 -clk_nets clk_link {*}$cts_tool_options
 repair_census cts/clock_tree
 foreach mode {func shift} {
     set_mode $mode
