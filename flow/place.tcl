@@ -165,7 +165,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 buffer_ports
 repair_census place/buffer_ports
-repair_design
+repair_limits
 repair_census place/repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 

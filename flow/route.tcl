@@ -111,7 +111,7 @@ foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 }
-repair_design
+repair_limits {func shift}
 repair_census route/repair_design
 set_mode func
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]

@@ -169,8 +169,9 @@ proc l_core_area {block} {
 }
 
 # Class of a cell. Synthesis names its cells _N_ or after their register,
-# and the layout names each buffer after the step that made it, so a buffer
-# or inverter under another name was added by a layout repair.
+# logic that setup repair rebuilds or copies is named remap or clone, and the
+# layout names each buffer after the step that made it, so a buffer or
+# inverter under another name was added by a layout repair.
 proc cell_class {inst} {
     set master [$inst getMaster]
     set cell   [$master getName]
@@ -197,7 +198,7 @@ proc cell_class {inst} {
             return clock
         }
     }
-    if {[regexp {^_[0-9]+_$|\$} $name]} {
+    if {[regexp {^_[0-9]+_$|\$|^remap|^clone} $name]} {
         return logic
     }
     return repair
@@ -240,6 +241,96 @@ proc repair_census {step} {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     puts "census $step area [format %.0f $area] $counts"
+}
+
+# Drivers of the nets that break a slew, capacitance or fanout limit, in
+# each of the given modes or in the one in force
+proc limit_violators {{modes {}}} {
+    set drivers [dict create]
+    foreach mode [expr {[llength $modes] ? $modes : {{}}}] {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        foreach check {-max_slew -max_capacitance -max_fanout} {
+            sta::with_output_to_variable text {
+                report_check_types $check -violators
+            }
+            foreach line [split $text "\n"] {
+                if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+                    continue
+                }
+                set nets [concat [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+                                 [get_nets -quiet -of_objects [get_ports -quiet $name]]]
+                foreach net $nets {
+                    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                        dict lappend drivers [get_full_name $pin] $check
+                    }
+                    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+                        dict lappend drivers [get_full_name $port] $check
+                    }
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+# Repair of the slew, capacitance and fanout limits. The router's repair also
+# splits nets of 7 or 8 loads longer than about 50 um, which meet the fanout
+# limit of 8, to leave room for what routing may add. Those splits are taken
+# out again, except on nets into set or reset pins and macros, where the
+# repair's cures against crosstalk stay.
+proc repair_limits {{modes {}}} {
+    set violators [limit_violators $modes]
+    set block     [ord::get_db_block]
+    set before    [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+
+    repair_design
+
+    set splits {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] || ![string match fanout* $name]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        set driver [$net getFirstOutput]
+        while {$driver ne "NULL" && ![dict exists $before [[$driver getInst] getName]]} {
+            set net    [[[$driver getInst] findITerm A] getNet]
+            set driver [$net getFirstOutput]
+        }
+        if {$driver ne "NULL"} {
+            set root "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        } else {
+            set root [[lindex [$net getBTerms] 0] getName]
+        }
+        set root [string map {\\ {}} $root]
+        if {[dict exists $violators $root] && "-max_fanout" in [dict get $violators $root]} {
+            continue
+        }
+        set guarded 0
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]
+                    || [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                    set guarded 1
+                }
+            }
+        }
+        if {!$guarded} {
+            lappend splits $name
+        }
+    }
+    if {[llength $splits]} {
+        remove_buffers {*}$splits
+    }
+    puts [format "fanout splits removed %6d" [llength $splits]]
 }
 
 # Written pin order, one row a port bit: edge, slot and port. A bus written
