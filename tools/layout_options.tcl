@@ -11,6 +11,10 @@ set place_tool_options  {-random_seed 1}
 # spends on timing
 set cts_tool_options    {-max_skew 0.25}
 
+# set_opt_config: the flow shares tie cells within its own bounds, so the
+# repairs merge none of them
+set opt_tool_options    {-keep_tie_cells 1}
+
 # repair_timing after routing: resize and buffer without moving cells
 set repair_tool_options {-skip_cell_moves}
 
