@@ -16,6 +16,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
 set block [ord::get_db_block]
+if {[llength $opt_tool_options]} {
+    set_opt_config {*}$opt_tool_options
+}
 
 # ===========================================================================
 # Capture registers
@@ -156,6 +159,152 @@ foreach inst [$block getInsts] {
 
 source $flow_dir/scan_stitch.tcl
 repair_census place/scan_stitch
+
+# ===========================================================================
+# Tie cells
+# ===========================================================================
+
+# The floorplan gave every constant pin a tie cell of its own. Pins of one
+# polarity are now gathered, from the lower left, into groups of at most
+# tie_loads within a box of tie_span by tie_span um, and each group keeps one
+# tie cell, moved to the middle of its box. Ties of ports keep their pins.
+# The router's repairs part shared ties again by a rule of their own (back
+# to one tie per macro pin and at most six reset pins), which no limit asks
+# for, so the shared tie nets are marked dont_touch.
+proc share_ties {master_name} {
+    global tie_loads tie_span
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set span  [expr {round($tie_span * $dbu)}]
+
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set output [lindex [$inst getITerms] 0]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend loads [list $x $y $iterm $inst]
+            }
+        }
+    }
+
+    set buckets [dict create]
+    foreach load $loads {
+        lassign $load x y
+        dict lappend buckets "[expr {$x / $span}] [expr {$y / $span}]" $load
+    }
+
+    set taken [dict create]
+    set used  [dict create]
+    set made  0
+    set kept  0
+    foreach seed [lsort -integer -index 0 [lsort -integer -index 1 $loads]] {
+        lassign $seed seed_x seed_y seed_iterm seed_tie
+        if {[dict exists $taken $seed_iterm]} {
+            continue
+        }
+        set column [expr {$seed_x / $span}]
+        set row    [expr {$seed_y / $span}]
+        set near   {}
+        foreach dx {0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+                if {![dict exists $buckets $key]} {
+                    continue
+                }
+                foreach load [dict get $buckets $key] {
+                    lassign $load x y iterm
+                    if {![dict exists $taken $iterm] && $iterm ne $seed_iterm} {
+                        lappend near [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $load]
+                    }
+                }
+            }
+        }
+
+        set group [list $seed]
+        lassign [list $seed_x $seed_y $seed_x $seed_y] x1 y1 x2 y2
+        foreach candidate [lsort -integer -index 0 $near] {
+            if {[llength $group] >= $tie_loads} {
+                break
+            }
+            lassign [lindex $candidate 1] x y
+            if {max($x2, $x) - min($x1, $x) <= $span && max($y2, $y) - min($y1, $y) <= $span} {
+                lappend group [lindex $candidate 1]
+                lassign [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] \
+                              [expr {max($x2, $x)}] [expr {max($y2, $y)}]] x1 y1 x2 y2
+            }
+        }
+
+        # A tie cell that already serves a group leaves this one a new tie
+        if {[dict exists $used $seed_tie]} {
+            set seed_tie [odb::dbInst_create $block [$seed_tie getMaster] tie_share_[string range $master_name end-1 end]_[incr made]]
+            set new_net  [odb::dbNet_create $block [$seed_tie getName]]
+            foreach iterm [$seed_tie getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $new_net
+                }
+            }
+        }
+        dict set used $seed_tie 1
+        foreach iterm [$seed_tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie_net [$iterm getNet]
+            }
+        }
+        foreach load $group {
+            set iterm [lindex $load 2]
+            dict set taken $iterm 1
+            if {[$iterm getNet] ne $tie_net} {
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+        }
+        set box [[$seed_tie getMaster] getWidth]
+        $seed_tie setLocation [expr {($x1 + $x2 - $box) / 2}] [expr {($y1 + $y2) / 2}]
+        $seed_tie setPlacementStatus PLACED
+        $tie_net setDoNotTouch 1
+        incr kept
+    }
+
+    # Ties left without loads go with their nets
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                && [llength [[$iterm getNet] getITerms]] == 1 && ![llength [[$iterm getNet] getBTerms]]} {
+                set net [$iterm getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                break
+            }
+        }
+    }
+    puts [format "%-14s %5d pins share %5d tie cells, %5d removed" \
+              $master_name [llength $loads] $kept $removed]
+}
+
+share_ties sg13g2_tiehi
+share_ties sg13g2_tielo
+repair_census place/tie_cells
 
 # scan_en, test_mode and scan_in are held at 0 by case analysis in the
 # functional mode, which would leave their ports without buffers and their

@@ -34,6 +34,9 @@ set_mode func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
+if {[llength $opt_tool_options]} {
+    set_opt_config {*}$opt_tool_options
+}
 
 set block [ord::get_db_block]
 

@@ -106,6 +106,10 @@ set macro_strap5_pitch    20.0
 set place_density    0.62
 set picture_width    1200
 
+# Tie cells: loads of one tie, and the box in um that holds its pins
+set tie_loads        8
+set tie_span         20.0
+
 # ===========================================================================
 # Floorplan check
 # ===========================================================================
@@ -134,6 +138,7 @@ set check_clock_targets {
 # Options that only the project's layout tool takes are kept in the tool
 # layer, which names its file in LAYOUT_TOOL_OPTIONS; the stages append these
 # lists to their commands.
+set opt_tool_options    {}
 set place_tool_options  {}
 set cts_tool_options    {}
 set repair_tool_options {}
