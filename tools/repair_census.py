@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["floorplan/floorplan.log", "place/place.log", "cts/cts.log",
-          "route/route.log", "final/finish.log"]
+          "route/route.log", "resize/resize.log", "final/finish.log"]
 
 CAUSES = ["port", "scan_enable", "rebuffer", "fanout", "slew", "capacitance",
           "wire", "setup", "hold", "other"]
@@ -25,6 +25,7 @@ MESSAGES = {
     "inserted":       r"\[INFO RSZ-00(?:38|40|32)\] Inserted (\d+) (?:hold )?buffers",
     "removed":        r"\[INFO RSZ-0059\] Removed (\d+) buffers",
     "resized":        r"\[INFO RSZ-0(?:039|051|132)\] Resized (\d+) instances",
+    "downsized":      r"\[INFO RSZ-0051\] Resized \d+ instances: \d+ up, \d+ up match, (\d+) down",
     "ties_merged":    r"\[INFO RSZ-9910\] Removed (\d+) tie cells",
     "ties_inserted":  r"\[INFO RSZ-0042\] Inserted (\d+) tie",
     "splits_removed": r"^fanout splits removed +(\d+)",
@@ -76,7 +77,7 @@ def main():
         limits = sum(found.get(k, 0) for k in ("found_slew", "found_fanout", "found_cap"))
         for key, label in (("found_slew", "slew"), ("found_fanout", "fanout"), ("found_cap", "cap"),
                            ("found_noise", "crosstalk nets"), ("found_hold", "hold ends"),
-                           ("resized", "resized"), ("removed", "buffers removed"),
+                           ("resized", "resized"), ("downsized", "down"), ("removed", "buffers removed"),
                            ("ties_merged", "ties merged"), ("splits_removed", "fanout splits removed")):
             if found.get(key):
                 notes.append(f"{found[key]} {label}")
