@@ -22,7 +22,7 @@ RTL_SKY130   := $(shell grep -v -e '^\s*//' -e '^\s*\#' -e '^\s*$$' rtl/sky130.f
 SDC          := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: all model cases bench bench-all lanes synth synth-sky130 floorplan pdn place \
-        cts route finish fill eco eco-fault views port-slack power-sources check-final \
+        cts route resize finish fill eco eco-fault views port-slack power-sources check-final \
         check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
         check-views-abstract check-views-abstract-fault \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
@@ -196,8 +196,17 @@ $(BUILD)/route/5_route.odb: $(STAMPS)/route.sum
 	DETAIL_ROUTE_THREADS=$(ROUTE_THREADS) $(call LAYOUT,flow/route.tcl,$(@D)/route.log)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_route.tcl > $(@D)/picture.log 2>&1
 
-$(STAMPS)/finish.sum: $(BUILD)/route/5_route.odb FORCE
-	$(call content_stamp,$(BUILD)/route/5_route.odb $(SDC) flow/settings.tcl flow/finish.tcl flow/gds.py tools/layout_options.tcl,THREADS=$(THREADS))
+# Cells on paths with slack are downsized on the routed layout, and the nets
+# they touch are routed again
+$(STAMPS)/resize.sum: $(BUILD)/route/5_route.odb FORCE
+	$(call content_stamp,$(BUILD)/route/5_route.odb $(SDC) flow/settings.tcl flow/resize.tcl tools/layout_options.tcl,THREADS=$(THREADS) ROUTE=$(ROUTE_THREADS))
+
+$(BUILD)/resize/5_resize.odb: $(STAMPS)/resize.sum
+	mkdir -p $(@D)
+	DETAIL_ROUTE_THREADS=$(ROUTE_THREADS) $(call LAYOUT,flow/resize.tcl,$(@D)/resize.log)
+
+$(STAMPS)/finish.sum: $(BUILD)/resize/5_resize.odb FORCE
+	$(call content_stamp,$(BUILD)/resize/5_resize.odb $(SDC) flow/settings.tcl flow/finish.tcl flow/gds.py tools/layout_options.tcl,THREADS=$(THREADS))
 
 $(BUILD)/final/6_final.odb: $(STAMPS)/finish.sum
 	mkdir -p $(@D)
@@ -303,6 +312,7 @@ pdn: $(BUILD)/pdn/2_pdn.odb
 place: $(BUILD)/place/3_place.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
+resize: $(BUILD)/resize/5_resize.odb
 finish: $(BUILD)/final/6_final.odb
 eco: $(BUILD)/final/eco/7_eco.odb
 fill: $(BUILD)/fill/tfa.gds
@@ -593,6 +603,23 @@ check-final: $(BUILD)/final/6_final.odb
 	    grep -E '^(PASS|FAIL)' $(BUILD)/final/$$log.log || true; \
 	done; \
 	test $$status -eq 0
+
+# Setup at the slow corner in func on the final layout, with every wire
+# capacitance of the slow parasitics raised by the fill estimate
+.PHONY: check-fill-timing check-fill-timing-fault
+check-fill-timing: $(BUILD)/final/6_final.odb
+	openroad -no_splash -exit flow/check_fill_timing.tcl > $(BUILD)/final/check_fill_timing.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/final/check_fill_timing.log; exit 1; }
+	sed -n '/^path group/,$$p' $(BUILD)/final/check_fill_timing.log
+
+# The check must fail with every wire capacitance eight times that extracted
+check-fill-timing-fault: $(BUILD)/final/6_final.odb
+	mkdir -p build/faults
+	if FILL_WIRE_SCALE=8 FILL_SPEF=build/faults/6_final_slow_fill.spef \
+	    openroad -no_splash -exit flow/check_fill_timing.tcl > build/faults/fill_timing.log 2>&1; then \
+	    cat build/faults/fill_timing.log; echo "the fill timing check passed eight times the wire load"; exit 1; fi
+	grep -q '^FILL TIMING FAIL: worst setup -' build/faults/fill_timing.log
+	grep '^FILL TIMING' build/faults/fill_timing.log
 
 # The clock-tree check must fail on copies of the final layout with one
 # macro's clock pins moved down to a leaf and with a leaf buffer swapped
@@ -898,7 +925,7 @@ OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-vie
               check-views-abstract check-views-abstract-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
 OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault register-compare \
-              register-compare-fault
+              register-compare-fault check-fill-timing check-fill-timing-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.

@@ -21,7 +21,7 @@ set shift_sdc $root_dir/constraints/shift.sdc
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
-read_db $build_dir/route/5_route.odb
+read_db $build_dir/resize/5_resize.odb
 
 set ::clock_tree_built 1
 foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {

@@ -111,12 +111,23 @@ set tie_loads        8
 set tie_span         20.0
 
 # ===========================================================================
+# Routing
+# ===========================================================================
+
+# The fill of the GDS raises a net's wire capacitance by up to 30% where it
+# runs beside fill over its whole length (run fill-01). Downsizing keeps
+# setup at the slow corner met by a margin with every wire that much
+# heavier, and the final layout is checked against it.
+set fill_wire_scale     1.30
+set resize_setup_margin 0.10
+
+# ===========================================================================
 # Floorplan check
 # ===========================================================================
 
-set check_util_range    {0.50 0.60}
-set check_channel_max   0.65
-set check_pin_tolerance 0.10
+set check_util_range     {0.50 0.60}
+set check_channel_max    0.65
+set check_pin_tolerance  0.10
 
 # ===========================================================================
 # Clock tree check
