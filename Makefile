@@ -531,6 +531,12 @@ check-floorplan-fault: $(BUILD)/place/3_place.odb
 check-floorplan-order-fault: $(BUILD)/place/3_place.odb
 	openroad -no_splash -exit tests/floorplan/pin_order_swap.tcl
 
+# The check must fail on a placed design to which a runaway repair has added
+# 250,000 um2 of buffers, beyond the band around the expected utilization
+.PHONY: check-floorplan-util-fault
+check-floorplan-util-fault: $(BUILD)/place/3_place.odb
+	openroad -no_splash -exit tests/floorplan/util_off_range.tcl
+
 # Scan shift through every chain of the placed netlist, at 40 ns
 scan-shift: $(BUILD)/place/3_place.odb
 	tclsh tests/scan/chain_include.tcl $(BUILD)/place/scan_chains.txt $(BUILD)/place/scan_chains.svh
@@ -949,7 +955,7 @@ sky130-function: build/tfa_sky130/synth/tfa.v
 
 # Every step runs, and the last line counts them
 CI_STEPS := model function bench-all synth reset-domains reset-domains-fault place check-floorplan \
-            check-floorplan-fault check-floorplan-order-fault equiv early scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130 \
+            check-floorplan-fault check-floorplan-order-fault check-floorplan-util-fault equiv early scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130 \
             mutant-proofs mutant-proofs-fault
 ci:
 	@passed=0; failed=0; \

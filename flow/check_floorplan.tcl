@@ -201,12 +201,45 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The range is centred on the utilization that the synthesized netlist
+# should give once the layout has grown it, so that a smaller netlist in the
+# same outline passes and an outline or a repair that is out of proportion
+# does not
+set netlist_file $build_dir/synth/tfa.v
+if {[info exists ::env(CHECK_NETLIST)]} {
+    set netlist_file $::env(CHECK_NETLIST)
+}
+set netlist_area 0.0
+set unknown      {}
+if {[file exists $netlist_file]} {
+    set source [open $netlist_file]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*(sg13g2_\w+)\s+\S+\s*\($} $line -> cell_name]} {
+            set master [$db findMaster $cell_name]
+            if {$master eq "NULL"} {
+                dict set unknown $cell_name 1
+            } else {
+                set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            }
+        }
+    }
+    close $source
+}
+
 set l_core [l_core_area $block]
 set utilization [expr {($cell_area + $macro_area) / $l_core}]
-lassign $check_util_range util_low util_high
-result utilization [expr {$utilization >= $util_low && $utilization <= $util_high}] \
-    [format "%.3f of %.0f um2 (cells %.0f, macros %.0f; range %.2f to %.2f)" \
-         $utilization $l_core $cell_area $macro_area $util_low $util_high]
+if {$netlist_area <= 0 || [dict size $unknown]} {
+    result utilization 0 [format "no standard-cell area from %s (%d cell names unknown)" \
+                              $netlist_file [dict size $unknown]]
+} else {
+    set expected [expr {($netlist_area * $check_cell_growth + $macro_area) / $l_core}]
+    set util_low  [expr {$expected - $check_util_tolerance}]
+    set util_high [expr {$expected + $check_util_tolerance}]
+    result utilization [expr {$utilization >= $util_low && $utilization <= $util_high}] \
+        [format "%.3f of %.0f um2 (cells %.0f, macros %.0f; expected %.3f from %.0f um2\
+                 synthesized x%.2f, range %.3f to %.3f)" $utilization $l_core $cell_area \
+             $macro_area $expected $netlist_area $check_cell_growth $util_low $util_high]
+}
 
 # ===========================================================================
 # Macros

@@ -125,7 +125,13 @@ set resize_setup_margin 0.10
 # Floorplan check
 # ===========================================================================
 
-set check_util_range     {0.50 0.60}
+# The layout grows the synthesized standard-cell area by its scan
+# flip-flops, tie cells, clock trees and repair buffers: by 1.25 at
+# placement and 1.29 in the final layout of the ungated netlist of release
+# 1.2's function. Utilization over the L is held within a band around what
+# that growth gives.
+set check_cell_growth    1.27
+set check_util_tolerance 0.03
 set check_channel_max    0.65
 set check_pin_tolerance  0.10
 
