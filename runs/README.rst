@@ -37,6 +37,7 @@ signoff-06        21c94c2  sign-off    +1.277 ns         0           +0.027 ns  
 eco-change1-01    073826c  ECO         +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
 signoff-07        073826c  sign-off    +1.277 ns         0           +0.027 ns  0         0      878,315 um2, 52.2%
 power-01          50f662b  power       n/a               n/a         n/a        n/a       n/a    878,315 um2, 52.2%
+repair-01         112127c  final       +1.161 ns         0           +0.035 ns  0         0      861,539 um2, 51.8%
 power-02          c7689d1  final       +1.478 ns         0           +0.047 ns  n/a       n/a    810,329 um2, 51.0%
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
@@ -59,7 +60,10 @@ abstract, not the block, and have no row. Run signoff-07 signed off release
 that run, with the sign-off timing of its layout. runs/signoff.csv holds the
 ECO's figures under the name tfa-eco, recorded on the same ECO layout. Run
 power-01 breaks down the power and cells of the ECO layout of signoff-07 and
-gives no timing of its own. Run power-02 is the first layout of the gated
-netlist of release 2.0, judged by the sign-off command's slack, clocks,
+gives no timing of its own. Run repair-01 gives sign-off's slack and
+electrical groups on the final layout of the layout repair by class, built
+from release 1.2's function without the register-group clock gates; its DRC
+column is the router's markers alone. Run power-02 is the first layout of the
+gated netlist of release 2.0, judged by the sign-off command's slack, clocks,
 electrical, power, placement and frozen checks only; it was not routed
 through fill and DRC.
