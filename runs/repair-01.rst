@@ -167,6 +167,8 @@ No full sign-off, DRC, LVS, density, IR or power run was made on these
 layouts, and the power change is known only as cell area and input
 capacitance. The fill estimate is the scaled extraction of the finish
 stage, not sign-off's parasitics, and was not run on the build of commit
-a5f3988. The routed netlist was not checked by equivalence, only CI's
-placed one, so the resize stage's changes are proved by no check here.
+a5f3988. The routed netlist of the last build was proved equal to the RTL
+by the equivalence script of CI (``tools/equiv.sh`` on
+``build/tfa/final/6_final.v``, exit 0), outside any make target. The ECO
+round without edits (``make eco``) still gives back the final database.
 Builds were repeated with one seed only.
