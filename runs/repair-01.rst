@@ -34,7 +34,7 @@ step gives it. The census of the first build showed these needless repairs:
   into set, reset or macro pins.
 - Cures against crosstalk happen here on a small scale: 109 nets at
   placement (137 buffers named as slew buffers) and 32 at global route.
-  ``set_signoff_parts -noise_cures 0`` turns them off, but the router then
+  A setting of the router turns them off, but the router then
   warned that neighbours could flip a reset net by a full supply swing, and
   at global route it inserted 1,177 splits in place of 309. No limit asks
   for the cures, and none is checked at sign-off, but they were kept for
@@ -54,7 +54,7 @@ which 2,488 each served a single SRAM pin and the rest up to 8 reset pins
 as far as 81 um away. The place stage now groups the pins of each polarity
 into at most 8 within a box of 20 by 20 um, keeps one tie in the middle of
 each box and marks its net dont_touch, because the router's repairs part
-shared ties back to one per SRAM pin by a rule of their own (RSZ-9912). The
+shared ties back to one per SRAM pin by a rule of their own. The
 final layout has 2,234 tie cells with at most 8 loads, the farthest pin
 32.8 um from its tie.
 
