@@ -33,12 +33,13 @@ step gives it. The census of the first build showed these needless repairs:
   ``repair_limits`` takes them out again after each call, except on nets
   into set, reset or macro pins.
 - Cures against crosstalk happen here on a small scale: 109 nets at
-  placement (137 buffers named as slew buffers) and 32 at global route.
-  A setting of the router turns them off, but the router then
-  warned that neighbours could flip a reset net by a full supply swing, and
-  at global route it inserted 1,177 splits in place of 309. No limit asks
-  for the cures, and none is checked at sign-off, but they were kept for
-  the reset and macro nets that they guard, at about 0.3% of the cells.
+  placement (137 buffers named as slew buffers) and 32 at global route. A
+  setting of the router turns them off, but at global route it then
+  inserted 1,177 splits in place of 309, and in a trial that left those
+  nets untouched the router warned that neighbours could flip a reset net
+  by a full supply swing. No limit asks for the cures, and none is checked
+  at sign-off, but they were kept for the reset and macro nets that they
+  guard, at about 0.3% of the cells.
 - The setup margins (0.2 ns at the clock-tree stage, 0.1 ns at global
   route) over-repair nothing: no end missed them, and the setup repair's
   sizing pass took area off. The hold margin of 0.1 ns pads about 100 to
