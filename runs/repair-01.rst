@@ -29,9 +29,9 @@ step gives it. The census of the first build showed these needless repairs:
   global route of the first build it inserted 309 buffers although no limit
   was broken, and the builds since took out 362 such splits at placement
   and 342 to 483 at global route. Sign-off counts no antenna diode in the
-  fanout, and no other limit asks for these splits. No option of the repair turned them off, so
-  ``repair_limits`` takes them out again after each call, except on nets
-  into set, reset or macro pins.
+  fanout, and no other limit asks for these splits. None of the settings
+  tried turned them off, so ``repair_limits`` takes them out again after
+  each call, except on nets into set, reset or macro pins.
 - Cures against crosstalk happen here on a small scale: 109 nets at
   placement (137 buffers named as slew buffers) and 32 at global route. A
   setting of the router turns them off, but at global route it then
@@ -55,9 +55,9 @@ which 2,488 each served a single SRAM pin and the rest up to 8 reset pins
 as far as 81 um away. The place stage now groups the pins of each polarity
 into at most 8 within a box of 20 by 20 um, keeps one tie in the middle of
 each box and marks its net dont_touch, because the router's repairs part
-shared ties back to one per SRAM pin by a rule of their own. The
-final layout has 2,234 tie cells with at most 8 loads, the farthest pin
-32.8 um from its tie.
+shared ties back to one per SRAM pin by a rule of their own. The final
+layout has 2,234 tie cells with at most 8 loads, the farthest pin 32.8 um
+from its tie.
 
 A resize stage between routing and the finish extracts the routed layout,
 raises the slow corner's wire capacitance by 30%, the fill estimate of run
