@@ -6,9 +6,12 @@
 repair-01: layout repair by class, release 2.0
 =================================================
 
-The layout was built to the final stage from the present sources (release
-1.2's function, without the register-group clock gates), first with the flow
-of commit 88ffbb2 and then after each change below. Every build ran from
+The layout was built to the final stage from the sources of commit 88ffbb2
+(release 1.2's function, without the register-group clock gates), first with
+the flow of that commit and then after each change below. Each change was
+made on those sources and is named by the commit that carries its flow change
+into the main line, where the gated RTL stands beside it, so a build of that
+commit gives other figures. Every build ran from
 synthesis or the floorplan with four threads (``make finish THREADS=4
 ROUTE_THREADS=4``, about 3.5 minutes). Timing is that of the sign-off
 command's ``slack`` and ``electrical`` groups on each final layout
@@ -97,7 +100,7 @@ The figures of each build are given in the following table. The columns
 are the commits of the changes, and the first is the present flow.
 
 =========================  ===============  ===============  ===============  ===============
-Figure                     88ffbb2          a5f3988 splits   266287a ties     d160680 resize
+Figure                     88ffbb2          42ab064 splits   b826048 ties     b531d41 resize
 =========================  ===============  ===============  ===============  ===============
 Cells, logic and repair    49,780           49,102           47,633           47,665
 Flip-flops                 7,994            7,994            7,994            7,994
@@ -126,7 +129,7 @@ timing-driven placement plans anew in place of the synthesis's 3,694
 buffers, and setup repair's buffers take the same name.
 
 =============  ===========  ==========
-Cause          88ffbb2      d160680
+Cause          88ffbb2      b531d41
 =============  ===========  ==========
 Ports          347          347
 scan_en tree   924          1,145
@@ -150,7 +153,7 @@ Clock trees and variation
 The first change of placement took ``clk_link`` to four levels and 0.779 ns
 of insertion, over its target of 0.70 ns, because the tree builder grouped
 its 101 registers into clusters of four to six. The clock-tree stage now
-builds that tree again with clusters up to 100 um across (commit ed82af7),
+builds that tree again with clusters up to 100 um across (commit d2f279e),
 which gave three levels on both placements tried.
 
 The tree of ``clk_core`` also changed with each placement: the tie change
@@ -168,7 +171,7 @@ No full sign-off, DRC, LVS, density, IR or power run was made on these
 layouts, and the power change is known only as cell area and input
 capacitance. The fill estimate is the scaled extraction of the finish
 stage, not sign-off's parasitics, and was not run on the build of commit
-a5f3988. The routed netlist of the last build was proved equal to the RTL
+42ab064. The routed netlist of the last build was proved equal to the RTL
 by the equivalence script of CI (``tools/equiv.sh`` on
 ``build/tfa/final/6_final.v``, exit 0), outside any make target. The ECO
 round without edits (``make eco``) still gives back the final database.
