@@ -352,3 +352,92 @@ those of commit 31157f7, from which release 1.2 is built.
 |       | the clock-tree check fails with "loads |          |                                    |                            |
 |       | missing".                              |          |                                    |                            |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------+
+
+6. Review of release 2.0
+========================
+
+The plan of release 2.0, register-group clock gating and layout repair by
+class on the outline of release 1.2, was reviewed in the same way before the
+work started. It was read against the requirements, the earlier findings, the
+clock-gate, floorplan and clock-tree sections of the specification, runs
+signoff-07, synth-01 and fill-01, the activity bench and the sign-off
+command's notes. Items PR-1 to PR-5 come from that review and changed the
+plan. Items RR-1 to RR-4 were found during the work. Each is given in the
+following table with the test or run that covers its fix.
+
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| Item  | Failing case                           | Severity | Fix                                | Covered by                 |
++=======+========================================+==========+====================================+============================+
+| PR-1  | A gate on the ring handshake's status  | High     | A gate stays shut while every unit | make enable-duty, which    |
+|       | snapshot would open inside the idle    |          | is idle. Groups that load in that  | fails on a gate edge in an |
+|       | window that the locked activity bench  |          | window (status_hold, the ring      | idle window, with its      |
+|       | holds at the end of every run, since   |          | snapshots, the link flags) keep    | fault; the activity bench  |
+|       | the handshake repeats without an idle  |          | their hold multiplexers            | of the sign-off            |
+|       | term, and every run would fail.        |          | (specification, sections 14.2 and  | configuration; make bench- |
+|       |                                        |          | 14.5).                             | all                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| PR-2  | The locked testbench carries change 1  | High     | Change 1 was folded into the RTL,  | CI's lock, design and      |
+|       | while the sources kept it as a patch,  |          | model, constraints and testbench   | bench checks on that       |
+|       | so a landing of either alone fails     |          | in one commit (d87390c), and its   | commit; release notes,     |
+|       | elaboration or the lock.               |          | ECO targets left. The release      | section 1                  |
+|       |                                        |          | notes say that a repeat of the     |                            |
+|       |                                        |          | sign-off of releases 1.0 to 1.2    |                            |
+|       |                                        |          | needs the lock of their time.      |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| PR-3  | A group gated by its load enable alone | Medium   | Every gate but the link FIFO's     | make enable-duty, which    |
+|       | stays shut through the power-up reset, |          | write gate is open while its       | fails on a gate that       |
+|       | so registers that load in reset keep   |          | domain reset is asserted           | passes no edge in reset,   |
+|       | random values.                         |          | (specification, section 14.2).     | with its fault. See RR-1   |
+|       |                                        |          |                                    | for the gate-level runs    |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| PR-4  | More gates on the clock trees could    | Medium   | The group gates hang at one level  | Run power-02 (every target |
+|       | break the tree targets or move the     |          | on the ungated clk_core tree with  | of section 10.4 held,      |
+|       | hand-off timing.                       |          | unit enables folded in, and none   | clk_core skew 0.236 ns and |
+|       |                                        |          | is on clk_link or clk_ring. The    | insertion 2.160 ns); make  |
+|       |                                        |          | first gated netlist was laid out   | check-final                |
+|       |                                        |          | as a tree trial before the gate    |                            |
+|       |                                        |          | list was kept.                     |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| PR-5  | Less cell area in the same outline     | Medium   | The outline of release 1.0 stays,  | check-floorplan and check- |
+|       | falls below 52% and out of the         |          | the utilization is reported, and   | floorplan-util-fault in    |
+|       | floorplan check's fixed range.         |          | the check's range is centred on    | CI; run power-02           |
+|       |                                        |          | the synthesized area times the     |                            |
+|       |                                        |          | measured growth (specification,    |                            |
+|       |                                        |          | section 14.7).                     |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-1  | The gate-level runs of the sign-off    | Medium   | The enable duty table holds every  | make enable-duty-fault     |
+|       | bench from three random starts and all |          | gate open in reset from the RTL    |                            |
+|       | ones passed on a netlist whose view    |          | run instead.                       |                            |
+|       | information gate was shut in reset,    |          |                                    |                            |
+|       | because the cell models apply the      |          |                                    |                            |
+|       | asserted reset at time zero, so the    |          |                                    |                            |
+|       | test named for PR-3 cannot see that    |          |                                    |                            |
+|       | fault.                                 |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-2  | The floorplan sized the die from the   | High     | The die of release 1.0 is a fixed  | The frozen check of the    |
+|       | present netlist, so the gated netlist, |          | setting, taken as a whole number   | sign-off configuration     |
+|       | about 10% smaller, shrank the die and  |          | of sites and rows (commits 9f8620b | against release 1.2's      |
+|       | failed placement with a pin outside    |          | and c7689d1).                      | outline and pins (run      |
+|       | its edge. A first fix took one site    |          |                                    | power-02)                  |
+|       | and one row more through floating-     |          |                                    |                            |
+|       | point rounding.                        |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-3  | Each group gate's enable ORs in the    | Medium   | The path is timed as a clk_core    | Sign-off setup of run      |
+|       | inverse of the core reset, a path from |          | path and repaired by the layout    | power-02, +1.478 ns at     |
+|       | the reset synchronizer through the     |          | like any other.                    | slow                       |
+|       | reset tree to 76 gate enables, with    |          |                                    |                            |
+|       | -3.5 ns on the synthesized netlist     |          |                                    |                            |
+|       | with ideal wires.                      |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-4  | On the gated RTL the design's own      | Medium   | Open, and listed in the README.    | The sign-off command's     |
+|       | bench catches 25 of 30 mutants of the  |          | The survivors need better tests.   | mutants check              |
+|       | sign-off draw, below the release bar   |          |                                    |                            |
+|       | of 85%. Two survivors (a gate's test   |          |                                    |                            |
+|       | enable held at 1, and the reset term   |          |                                    |                            |
+|       | of the stream enable inverted) are     |          |                                    |                            |
+|       | caught by the activity bench, which a  |          |                                    |                            |
+|       | release does not count. Three (a flush |          |                                    |                            |
+|       | acknowledge, a synchronizer reset and  |          |                                    |                            |
+|       | the coder's group_any left without     |          |                                    |                            |
+|       | reset) are caught by none.             |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
