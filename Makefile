@@ -111,9 +111,10 @@ enable-duty:
 	    cp $(POWER)/enable_duty_$(DUTY_NAME).txt tests/power/enable_duty.txt; fi
 	tail -n 1 $(POWER)/enable_duty_$(DUTY_NAME).txt
 
-# The link FIFO's write gate alone stays shut in a core reset, so that words
-# the link side still reads are not overwritten
-DUTY_SHUT := --shut-in-reset u_link_fifo.u_write_gate
+# The link FIFO's write gate and its word gates alone stay shut in a core
+# reset, so that words the link side still reads are not overwritten
+DUTY_SHUT := --shut-in-reset u_link_fifo.u_write_gate \
+             $(foreach word,$(shell seq 0 15),--shut-in-reset u_link_fifo.g_word[$(word)].u_word_gate)
 
 # The table must fail on a copy of the workload's log in which the view
 # information gate passed one edge inside an idle window, and on one in which

@@ -114,9 +114,7 @@ module tfa_link_fifo (
     end
   end
 
-  // The pointer has no reset and is cleared by the handshake alone. A clear
-  // also writes a word into the memory, which the flushing link side never
-  // reads.
+  // The pointer has no reset and is cleared by the handshake alone
   assign write_clock_enable = push | core_clear;
 
   tfa_clock_gate u_write_gate (
@@ -138,8 +136,26 @@ module tfa_link_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    memory[write_pointer[3:0]] <= fifo_word;
+  // Each memory word has a gate of its own, so the words need no hold
+  // multiplexer. Like the write gate, these stay shut in a core reset: the
+  // link side can still read words until it sees the core's flush request.
+  // A word loads on a push alone, since the clear finds the pointer unknown.
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = push & (write_pointer[3:0] == 4'(word));
+
+    tfa_clock_gate u_word_gate (
+      .clk         (clk_core),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory[word] <= fifo_word;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -351,12 +351,14 @@ module tfa_power_groups #(
   // ---------------------------------------------------------------------------
 
   // The write pointer loads on every edge of the write gate, so its gate is
-  // the group's enable. Each memory word loads at its own address.
+  // the group's enable. Each memory word loads at its own address, behind a
+  // gate of its own.
   for (genvar entry = 0; entry < 16; entry++) begin : g_fifo
     tfa_power_duty #(.GROUP($sformatf("u_link_fifo memory %0d", entry)), .BITS(66),
-                     .ENABLE("(push | core_clear) & write pointer = e"))
+                     .GATE($sformatf("u_link_fifo.g_word[%0d].u_word_gate", entry)),
+                     .ENABLE("push & write pointer = e"))
       u_entry (.clk(clk_core), .rst_n(core_rst_n),
-               .load(u_link_fifo.write_clock_enable & (u_link_fifo.write_pointer[3:0] == 4'(entry))));
+               .load(u_link_fifo.push & (u_link_fifo.write_pointer[3:0] == 4'(entry))));
   end
 
   tfa_power_duty #(.DOMAIN("link"), .GROUP("u_link_fifo read pointer"), .BITS(10),
