@@ -24,7 +24,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
 .PHONY: all model cases bench bench-all lanes synth synth-sky130 floorplan pdn place \
         cts route resize finish fill eco eco-fault views port-slack power-sources check-final \
         check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
-        check-views-abstract check-views-abstract-fault \
+        check-views-abstract check-views-abstract-fault views-compare views-compare-fault \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
@@ -462,6 +462,34 @@ check-views-abstract-fault:
 	cat build/faults/views_abstract.log
 	grep -q '^FAIL notch: 1 items: OBS Metal5 (2000 2000 2010 2010)$$' build/faults/views_abstract.log
 	grep -q '^FAIL reach: 1 items: ro0_data\[3\]$$' build/faults/views_abstract.log
+
+# Views of this layout against those of the release they must replace:
+# port figures of every model, clock pins, constraints, abstract and pin
+# order. It fails on a changed pin or outline, an arc in one view only, and
+# a view or section that it cannot read.
+NEW_VIEWS     ?= $(VIEWS)
+VIEWS_COMPARE := build/views_compare
+views-compare:
+	@test -n "$(BASE_VIEWS)" || { echo "views-compare: BASE_VIEWS must name the views to be replaced"; exit 1; }
+	$(PYTHON) flow/compare_views.py $(BASE_VIEWS) $(NEW_VIEWS) --out $(VIEWS_COMPARE)/compare.txt
+
+# The compare must fail on a copy of the new views whose abstract has
+# ro0_valid one site (0.48 um) to the right, and name that pin alone
+VIEWS_MOVED := build/faults/views_moved
+views-compare-fault:
+	rm -rf $(VIEWS_MOVED) && mkdir -p $(VIEWS_MOVED)
+	for file in $(NEW_VIEWS)/tfa*.lib $(NEW_VIEWS)/tfa_*.sdc $(NEW_VIEWS)/pin_order.csv; do \
+	    ln -s $$(realpath $$file) $(VIEWS_MOVED)/; done
+	awk '/^  PIN ro0_valid$$/ { inside = 1 } /^  END ro0_valid$$/ { inside = 0 } \
+	    inside && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0; moved++ } { print } \
+	    END { exit moved != 1 }' $(NEW_VIEWS)/tfa.lef > $(VIEWS_MOVED)/tfa.lef
+	if $(PYTHON) flow/compare_views.py $(NEW_VIEWS) $(VIEWS_MOVED) --out build/faults/views_compare.txt \
+	    > build/faults/views_compare.log; then cat build/faults/views_compare.log; \
+	    echo "the compare missed a moved pin"; exit 1; fi
+	cat build/faults/views_compare.log
+	grep -A 1 '^  ro0_valid: base' build/faults/views_compare.txt
+	grep -q '^FAIL pins and outline: pin shapes differ: ro0_valid$$' build/faults/views_compare.log
+	test $$(grep -c '^FAIL' build/faults/views_compare.log) -eq 1
 
 # Feed points of the IR-drop check at the assumed chip grid crossings
 power-sources: $(BUILD)/final/6_final.odb
@@ -929,7 +957,7 @@ OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shi
               scan-shift-final-fault xcheck reset-domains reset-domains-fault stream-compare \
               stream-compare-fault lanes sky130 reset-timed reset-timed-fault
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
-              check-views-abstract check-views-abstract-fault abstract-trial abstract-trial-fault \
+              check-views-abstract check-views-abstract-fault views-compare-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
 OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault register-compare \
               register-compare-fault check-fill-timing check-fill-timing-fault
