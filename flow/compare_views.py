@@ -497,6 +497,23 @@ def compare_models(base, new, arguments, out):
                     out.append(f"Arcs in the {label} view only: "
                                f"{names(f'{key[0]} {key[2]} {key[1]}' for key in only)}")
 
+            # Electrical figures of the signal pins
+            signals = sorted(port for port in set(models[0].pins) & set(models[1].pins) if port not in CLOCKS)
+            for figure, unit in (("capacitance", "pF"), ("max_transition", "ns"), ("max_capacitance", "pF")):
+                values = {}
+                for port in signals:
+                    pair = [model.pins[port][0].attributes.get(figure) for model in models]
+                    if None not in pair:
+                        values[port] = [float(value) for value in pair]
+                if not values:
+                    continue
+                port = max(values, key=lambda port: abs(values[port][1] - values[port][0]))
+                change = values[port][1] - values[port][0]
+                out.append(f"Signal pin {figure} ({unit}) of {len(values)} pins: base "
+                           f"{min(pair[0] for pair in values.values()):.4f} .. {max(pair[0] for pair in values.values()):.4f}, "
+                           f"new {min(pair[1] for pair in values.values()):.4f} .. {max(pair[1] for pair in values.values()):.4f}, "
+                           + (f"largest change {change:+.4f} at {port}" if change else "no change"))
+
             # Every arc over a grid of transitions and loads
             worst = (0.0, None, None)
             for sample in grid:
