@@ -54,8 +54,9 @@ that file. Run eco-01 gives the ECO stage's own timing of the
 layout tool, hold at the fast corner, and the router's markers. Run
 clocks-01 measured the clock trees of the final layout and gives no timing
 of its own. Runs abstract-trial-01 and abstract-trial-02 check the hand-off
-abstract, not the block, and have no row. Run signoff-07 signed off release
-1.1 and the ECO of change 1 side by side; its row gives the ECO, and release
+abstract, not the block, and have no row. Run views-01 compares the hand-off
+views of release 2.0 with those of release 1.2 and has no row either. Run
+signoff-07 signed off release 1.1 and the ECO of change 1 side by side; its row gives the ECO, and release
 1.1 kept the figures of signoff-06. Run eco-change1-01 is the ECO stage of
 that run, with the sign-off timing of its layout. runs/signoff.csv holds the
 ECO's figures under the name tfa-eco, recorded on the same ECO layout. Run
