@@ -933,6 +933,62 @@ trigger-mutants-fault:
 	grep -q '^SURVIVED empty: trigger_edge$$' $(TRIGGER_MUTANT_FAULT)/runner.log
 	grep -q '^0 of 1 mutants caught$$' $(TRIGGER_MUTANT_FAULT)/runner.log
 
+# Survivors of the sign-off command's mutation check that a test can reach.
+# Each patch is applied to its own copy of rtl/ and must fail the release
+# bench, which must pass on the RTL itself.
+SURVIVOR_BENCH   := tests/mutants/tfa_release_tb.sv
+SURVIVOR_MUTANTS ?= $(sort $(wildcard tests/mutants/survivors/*.patch))
+SURVIVOR_OUT     ?= build/mutants/survivors
+define survivor_runs
+	test -n "$(strip $(1))" || { echo "no mutants given"; exit 1; }; \
+	caught=0; total=0; \
+	for patch in $(1); do \
+	    name=$$(basename $$patch .patch); \
+	    folder=$(2)/$$name; \
+	    total=$$((total + 1)); \
+	    rm -rf $$folder; \
+	    mkdir -p $$folder; \
+	    cp -r rtl $$folder/rtl; \
+	    if grep -q '^@@' $$patch && ! patch -d $$folder -p1 < $$patch > $$folder/patch.log 2>&1; then \
+	        echo "BROKEN $$name: the patch does not apply"; continue; \
+	    fi; \
+	    { cat $$folder/rtl/common.f $$folder/rtl/ihp.f | sed "s|^rtl/|$$folder/rtl/|"; \
+	      echo $(SURVIVOR_BENCH); } > $$folder/files.f; \
+	    $(call SIMULATE,$$folder/files.f,tfa_release_tb,+period_ns=10) > $$folder/release.log 2>&1 || true; \
+	    if grep -q '^BENCH FAIL' $$folder/release.log; then \
+	        echo "CAUGHT $$name: $$(grep -m1 '^ERROR' $$folder/release.log)"; caught=$$((caught + 1)); \
+	    elif grep -q '^BENCH PASS' $$folder/release.log; then \
+	        echo "SURVIVED $$name"; \
+	    else \
+	        echo "BROKEN $$name: the run ended without a verdict"; \
+	    fi; \
+	done; \
+	echo "$$caught of $$total mutants caught"; \
+	test $$caught -eq $$total
+endef
+
+.PHONY: survivor-tests survivor-tests-fault
+survivor-tests:
+	mkdir -p $(SURVIVOR_OUT)
+	{ cat rtl/common.f rtl/ihp.f; echo $(SURVIVOR_BENCH); } > $(SURVIVOR_OUT)/files.f
+	$(call SIMULATE,$(SURVIVOR_OUT)/files.f,tfa_release_tb,+period_ns=10) > $(SURVIVOR_OUT)/rtl.log 2>&1 \
+	    || { tail -n 20 $(SURVIVOR_OUT)/rtl.log; exit 1; }
+	tail -n 1 $(SURVIVOR_OUT)/rtl.log | grep -q '^BENCH PASS$$' || { tail -n 20 $(SURVIVOR_OUT)/rtl.log; exit 1; }
+	@$(call survivor_runs,$(SURVIVOR_MUTANTS),$(SURVIVOR_OUT))
+
+# The runner must fail on a patch that changes nothing
+SURVIVOR_FAULT := build/faults/survivors
+survivor-tests-fault:
+	rm -rf $(SURVIVOR_FAULT)
+	mkdir -p $(SURVIVOR_FAULT)
+	echo '# deliberate test bug: none, the copy stays as it is' > $(SURVIVOR_FAULT)/empty.patch
+	@if ( $(call survivor_runs,$(SURVIVOR_FAULT)/empty.patch,$(SURVIVOR_FAULT)) ) \
+	    > $(SURVIVOR_FAULT)/runner.log 2>&1; then \
+	    cat $(SURVIVOR_FAULT)/runner.log; echo "the survivor runner passed an empty patch"; exit 1; fi
+	cat $(SURVIVOR_FAULT)/runner.log
+	grep -q '^SURVIVED empty$$' $(SURVIVOR_FAULT)/runner.log
+	grep -q '^0 of 1 mutants caught$$' $(SURVIVOR_FAULT)/runner.log
+
 # The outline, rows, macros and pins of release 1.2, which the sign-off run
 # holds the layout to. RELEASE12_DEF is the final DEF of a build of commit
 # 31157f7 (build/eco/build/tfa/final/6_final.def there).
@@ -959,8 +1015,8 @@ OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shi
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
               check-views-abstract check-views-abstract-fault views-compare-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
-OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault register-compare \
-              register-compare-fault check-fill-timing check-fill-timing-fault
+OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault survivor-tests survivor-tests-fault \
+              register-compare register-compare-fault check-fill-timing check-fill-timing-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.
