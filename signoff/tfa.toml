@@ -107,6 +107,14 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=trigger_edge", "+test=edge_write", "+test=edge_core_reset",
              "+test=edge_ring_held", "+test=edge_ring_reset"]
 
+# A core release 5 ns before the ring drops its flush request, which the
+# core's synchronizer must miss, so the trigger detector stays disarmed
+[[extra_bench]]
+top       = "tfa_release_tb"
+files     = ["tests/mutants/tfa_release_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=release"]
+
 # ===========================================================================
 # Clock-domain crossings
 # ===========================================================================
