@@ -20,8 +20,9 @@ review item PR-4 asks for before the gate list is fixed.
 The layout was built from commit c7689d1 with ``make finish check-final
 THREADS=4`` and judged with ``signoff run signoff/tfa.toml --only
 frozen,power,placement`` and ``--only slack,clocks,electrical``, each with its
-own ``--out``. ``make power-breakdown`` read the power run. Every figure of
-this record comes from those runs. The layout picture is ``power-02.png``.
+own ``--out``. ``make power-breakdown`` read the power run, and its report is
+kept beside this record as ``power-02-breakdown.txt``. Every figure of this
+record comes from those runs. The layout picture is ``power-02.png``.
 
 A first attempt at commit 9f8620b gave a die of 2,681.28 x 2,687.58 um, one
 site and one row larger than release 1.2's, because ``ceil()`` of
