@@ -72,9 +72,10 @@ EQUIV_VERSION    = eqcheck --version
 EQUIV_JOB        = tools/equiv_job.tcl
 # $(call EQUIVALENCE_PROOF,NETLIST,HINTS,OUT)
 EQUIVALENCE_PROOF = tools/equiv.sh $(1) $(2) $(3) $(LANES) $(THREADS)
-# $(call MUTANT_PROOF,MODULE,PATCH,OUT,CLOCK,RESET): a mutated copy of one
-# module proved equal to it from a reset
-MUTANT_PROOF     = tools/prove_mutant.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
+# $(call MUTANT_PROOF,MODULE,PATCH,OUT,CLOCKS,RESET,PARAMETERS): a mutated
+# copy of one module, with its submodules and kit wrappers, proved equal to
+# it from a reset (CLOCKS separated by commas, PARAMETERS as NAME=VALUE)
+MUTANT_PROOF     = tools/prove_mutant.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6)
 
 # -------------------------------------------------------------------- ECO --
 # $(call ECO_COMPARE,GOLDEN,CANDIDATE,OUT,OPTIONS): registers whose next
