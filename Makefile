@@ -862,19 +862,30 @@ density: $(BUILD)/fill/tfa.gds
 # reset, with every input free. The exit status of the proof is its verdict,
 # and only 0 passes.
 MUTANTS := build/mutants
+comma   := ,
 .PHONY: mutant-proofs mutant-proofs-fault
 mutant-proofs:
 	$(call MUTANT_PROOF,tfa_ring_stop,tests/mutants/ring_stop_addressed.patch,$(MUTANTS)/ring_stop_addressed,clk,rst_n)
 	tail -n 1 $(MUTANTS)/ring_stop_addressed/run.log
+	$(call MUTANT_PROOF,tfa_flush,tests/mutants/flush_acknowledge_last_unreset.patch,$(MUTANTS)/flush_acknowledge_last_unreset,clk,rst_n,HOLDOFF=3)
+	tail -n 1 $(MUTANTS)/flush_acknowledge_last_unreset/run.log
+	$(call MUTANT_PROOF,tfa_coder,tests/mutants/coder_k_enable_no_reset.patch,$(MUTANTS)/coder_k_enable_no_reset,clk$(comma)clk_free,rst_n,LANES=$(LANES))
+	tail -n 1 $(MUTANTS)/coder_k_enable_no_reset/run.log
 
 # The proof must find the difference in a ring stop whose addressed flag is
-# inverted at the frame byte alone (exit 1, not equivalent)
+# inverted at the frame byte alone, and in a flush handshake that drops
+# flushing a cycle early (exit 1, not equivalent)
 mutant-proofs-fault:
 	status=0; \
 	$(call MUTANT_PROOF,tfa_ring_stop,tests/mutants/ring_stop_frame_only.patch,$(MUTANTS)/ring_stop_frame_only,clk,rst_n) \
 	    || status=$$?; \
 	tail -n 1 $(MUTANTS)/ring_stop_frame_only/run.log; \
 	test $$status -eq 1 || { echo "the mutant proof missed an inverted addressed flag"; exit 1; }
+	status=0; \
+	$(call MUTANT_PROOF,tfa_flush,tests/mutants/flush_trailing_cycle_lost.patch,$(MUTANTS)/flush_trailing_cycle_lost,clk,rst_n,HOLDOFF=3) \
+	    || status=$$?; \
+	tail -n 1 $(MUTANTS)/flush_trailing_cycle_lost/run.log; \
+	test $$status -eq 1 || { echo "the mutant proof missed a flush that ends a cycle early"; exit 1; }
 
 # Hand-written mutants of the trigger edge select. Each patch is applied to its
 # own copy of rtl/, and the runs go in turn until one fails. A run that ends
