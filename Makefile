@@ -887,6 +887,14 @@ mutant-proofs-fault:
 	tail -n 1 $(MUTANTS)/flush_trailing_cycle_lost/run.log; \
 	test $$status -eq 1 || { echo "the mutant proof missed a flush that ends a cycle early"; exit 1; }
 
+# Mutant 11 is argued equivalent, but the proof ends undecided (exit 2) after
+# about seven minutes, so it stays out of CI and of the own checks
+.PHONY: mutant-proofs-open
+mutant-proofs-open:
+	$(call MUTANT_PROOF,tfa_coder,tests/mutants/coder_group_any_unreset.patch,$(MUTANTS)/coder_group_any_unreset,clk$(comma)clk_free,rst_n,LANES=$(LANES)) \
+	    || { tail -n 1 $(MUTANTS)/coder_group_any_unreset/run.log; exit 1; }
+	tail -n 1 $(MUTANTS)/coder_group_any_unreset/run.log
+
 # Hand-written mutants of the trigger edge select. Each patch is applied to its
 # own copy of rtl/, and the runs go in turn until one fails. A run that ends
 # without the bench's verdict is no catch, and neither is a patch that does
