@@ -429,15 +429,18 @@ following table with the test or run that covers its fix.
 |       | -3.5 ns on the synthesized netlist     |          |                                    |                            |
 |       | with ideal wires.                      |          |                                    |                            |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------+
-| RR-4  | On the gated RTL the design's own      | Medium   | Open, and listed in the README.    | The sign-off command's     |
-|       | bench catches 25 of 30 mutants of the  |          | The survivors need better tests.   | mutants check              |
-|       | sign-off draw, below the release bar   |          |                                    |                            |
-|       | of 85%. Two survivors (a gate's test   |          |                                    |                            |
-|       | enable held at 1, and the reset term   |          |                                    |                            |
-|       | of the stream enable inverted) are     |          |                                    |                            |
-|       | caught by the activity bench, which a  |          |                                    |                            |
-|       | release does not count. Three (a flush |          |                                    |                            |
-|       | acknowledge, a synchronizer reset and  |          |                                    |                            |
-|       | the coder's group_any left without     |          |                                    |                            |
-|       | reset) are caught by none.             |          |                                    |                            |
+| RR-4  | On the gated RTL the design's own      | Medium   | The synchronizer stage is caught   | The sign-off command's     |
+|       | bench catches 25 of 30 mutants of the  |          | by a new bench (make survivor-     | mutants check; make        |
+|       | sign-off draw, one below the release   |          | tests). The flush acknowledge and  | survivor-tests; make       |
+|       | bar of 26. Two survivors (a gate's     |          | the gate enable's reset term are   | mutant-proofs              |
+|       | test enable held at 1, and the reset   |          | proved equivalent on their modules |                            |
+|       | term of the stream enable inverted)    |          | (make mutant-proofs). group_any    |                            |
+|       | are caught by the activity bench,      |          | and the framer load are argued     |                            |
+|       | which a release does not count. Three  |          | equivalent                         |                            |
+|       | (a flush acknowledge, a synchronizer   |          | (tests/mutants/README.rst); the    |                            |
+|       | stage and the coder's group_any left   |          | proof of group_any ends undecided. |                            |
+|       | without reset) were caught by none,    |          | The own-bench figure stays open,   |                            |
+|       | and two of the control draw (a framer  |          | since a release counts the locked  |                            |
+|       | load under a discard, the reset term   |          | bench alone.                       |                            |
+|       | of a gate enable) neither.             |          |                                    |                            |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------+
