@@ -26,9 +26,14 @@ signoff-06, and applied the patch of change 1 to a copy of the sources, which
 it synthesized and laid out as an ECO on the final database of release 1.1.
 Both were signed off side by side, each with every own check, and both gave
 SIGNOFF PASS. The sign-off DRC with the PDK's extra rules (``make
-eco-drc-extra``) did not finish on the GDS of the ECO, and stays open. The
+eco-drc-extra``) did not finish on the GDS of the ECO at the release. The
 PDK's full rule decks found no marker in the region where that GDS differs
-from the one of release 1.1 (``make eco-drc-clip``).
+from the one of release 1.1 (``make eco-drc-clip``). After the release, run
+drc-extra-01 rebuilt the GDS from commit 31157f7 in a build folder of its own,
+equal to that of signoff-07 in every byte, and ran ``make eco-drc-extra`` to
+its end with nothing else from the sign-off command beside it: PASS drc, 3 of
+3 items, with no marker of the maximal rule set. Release 1.2 therefore
+passes the extra rules.
 The release commit adds to commit 073826c only documents, run records and that
 check of the changed region.
 
@@ -69,6 +74,7 @@ Setup, func, slow               +1.277 ns        +1.277 ns
 Hold, func, fast                +0.060 ns        +0.050 ns
 Hold, shift, fast               +0.027 ns        +0.027 ns
 DRC, main rules; LVS            0, match         0, match
+DRC, extra rules                0 (signoff-06)   0 (drc-extra-01)
 IR drop                         0.029%           0.029%
 Power, workload                 38.3 mW          38.3 mW
 Cells placed                    49,937           49,953
@@ -104,8 +110,8 @@ these:
   left).
 - The disarm bound of 640 ns is asserted by the bench on the RTL only.
 - The extra DRC rules of the PDK did not run to their end on the GDS of the
-  ECO (run signoff-07). Only the region in which its GDS differs from that
-  of release 1.1 was checked with them, and gave no marker.
+  ECO at the release (run signoff-07). They passed with no marker after it
+  (run drc-extra-01), on the same GDS.
 
 2. Release 1.1
 ==============

@@ -39,6 +39,7 @@ signoff-07        073826c  sign-off    +1.277 ns         0           +0.027 ns  
 power-01          50f662b  power       n/a               n/a         n/a        n/a       n/a    878,315 um2, 52.2%
 repair-01         112127c  final       +1.161 ns         0           +0.035 ns  0         0      861,539 um2, 51.8%
 power-02          c7689d1  final       +1.478 ns         0           +0.047 ns  n/a       n/a    810,329 um2, 51.0%
+drc-extra-01      31157f7  DRC         n/a               n/a         n/a        n/a       0      878,315 um2, 52.2%
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -67,4 +68,6 @@ from release 1.2's function without the register-group clock gates; its DRC
 column is the router's markers alone. Run power-02 is the first layout of the
 gated netlist of release 2.0, judged by the sign-off command's slack, clocks,
 electrical, power, placement and frozen checks only; it was not routed
-through fill and DRC.
+through fill and DRC. Run drc-extra-01 ran the PDK's extra DRC rules on the
+GDS of release 1.2, rebuilt from commit 31157f7, and its DRC column counts
+every deck of the sign-off command's DRC with them.
