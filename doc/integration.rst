@@ -590,7 +590,7 @@ Abstract                    Same size, pins and obstructions; the antenna figure
 Supplies                    Same grid and feed points
 Timing models               Same arcs, new figures (below)
 Netlist, SPEF, GDS          Written from the new layout
-Power on the workload       POWER_P04 mW at the typical corner, against 38.3 mW
+Power on the workload       28.8 mW at the typical corner, against 38.3 mW
 ==========================  ====================================================================
 
 Each clock's insertion at its pin, as the functional timing model of the

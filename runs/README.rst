@@ -40,6 +40,8 @@ power-01          50f662b  power       n/a               n/a         n/a        
 repair-01         112127c  final       +1.161 ns         0           +0.035 ns  0         0      861,539 um2, 51.8%
 power-02          c7689d1  final       +1.478 ns         0           +0.047 ns  n/a       n/a    810,329 um2, 51.0%
 drc-extra-01      31157f7  DRC         n/a               n/a         n/a        n/a       0      878,315 um2, 52.2%
+power-03          74cd986  final       +1.112 ns         0           +0.044 ns  n/a       n/a    791,990 um2, 50.7%
+power-04          8bb8265  final       +1.158 ns         0           +0.042 ns  n/a       n/a    775,172 um2, 50.4%
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -70,4 +72,5 @@ gated netlist of release 2.0, judged by the sign-off command's slack, clocks,
 electrical, power, placement and frozen checks only; it was not routed
 through fill and DRC. Run drc-extra-01 ran the PDK's extra DRC rules on the
 GDS of release 1.2, rebuilt from commit 31157f7, and its DRC column counts
-every deck of the sign-off command's DRC with them.
+every deck of the sign-off command's DRC with them. Runs power-03 and
+power-04 are judged like power-02; their power is 29.428 and 28.763 mW.
