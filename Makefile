@@ -1036,15 +1036,19 @@ OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-vie
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
 OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault survivor-tests survivor-tests-fault \
               register-compare register-compare-fault check-fill-timing check-fill-timing-fault
+OWN_CHECKS += enable-duty enable-duty-fault
 # The feed points follow the grid, which moves with the die, so they are
-# written again from the final layout ahead of the run. SIGNOFF_FLAGS=--record
+# written again from the final layout ahead of the run, and the power of the
+# run is broken down after it, whatever its verdict. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
 	$(MAKE) --no-print-directory -j 1 $(OWN_CHECKS)
 	$(MAKE) --no-print-directory -j 1 reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
 	$(MAKE) --no-print-directory -j 1 power-sources
-	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa
+	status=0; signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa || status=$$?; \
+	    $(MAKE) --no-print-directory -j 1 power-breakdown power-breakdown-fault || exit 1; \
+	    exit $$status
 
 # The sky130 reference is synthesized only, so the groups that judge a layout
 # do not apply to it. CI runs its quick groups. The bench, coverage and mutants
