@@ -1039,16 +1039,19 @@ OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault survivor
 OWN_CHECKS += enable-duty enable-duty-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run, and the power of the
-# run is broken down after it, whatever its verdict. SIGNOFF_FLAGS=--record
+# run is broken down after it. Every check runs whatever the verdicts before
+# it, and any failure fails the target. SIGNOFF_FLAGS=--record
 # writes a new runs/signoff.csv after an intended change of the design.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
-	$(MAKE) --no-print-directory -j 1 $(OWN_CHECKS)
-	$(MAKE) --no-print-directory -j 1 reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v
-	$(MAKE) --no-print-directory -j 1 power-sources
-	status=0; signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa || status=$$?; \
-	    $(MAKE) --no-print-directory -j 1 power-breakdown power-breakdown-fault || exit 1; \
-	    exit $$status
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 1 $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -j 1 reset-domains RESET_NETLIST=$(BUILD)/final/6_final.v || status=1; \
+	$(MAKE) --no-print-directory -j 1 power-sources || exit 1; \
+	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tfa || status=1; \
+	$(MAKE) --no-print-directory -j 1 power-breakdown power-breakdown-fault || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
+	exit $$status
 
 # The sky130 reference is synthesized only, so the groups that judge a layout
 # do not apply to it. CI runs its quick groups. The bench, coverage and mutants

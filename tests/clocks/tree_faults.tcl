@@ -55,6 +55,16 @@ puts "fault: [$buffer getName] ([[$buffer getMaster] getName]) above $register i
 $buffer swapMaster [$db findMaster sg13g2_dlygate4sd3_1]
 write_def $out_dir/leaf_delayed.def
 
+# Any flip-flop of the delayed leaf may come out latest
+set delayed_sinks {}
+foreach iterm [[[[$block findInst $register] findITerm CLK] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set name [string map {\\ ""} [[$iterm getInst] getName]]
+        lappend delayed_sinks [regsub -all {[][$.\\()*+?^{}|]} $name {\\&}]
+    }
+}
+puts "fault: [llength $delayed_sinks] flip-flops on the delayed leaf"
+
 # ===========================================================================
 # Checks
 # ===========================================================================
@@ -88,7 +98,7 @@ expect_failure macro_on_leaf \
     [format {^FAIL +clk_core-advance +2 of 18 .*%s/A_CLK -?0\.[01][0-9]{2} ns} $macro] \
     CHECK_DEF=$out_dir/macro_on_leaf.def
 expect_failure leaf_delayed \
-    {^FAIL +clk_core-skew +.*latest u_predictor\.median_counts\[54\]} \
+    "^FAIL +clk_core-skew +.*latest ([join $delayed_sinks |])/CLK" \
     CHECK_DEF=$out_dir/leaf_delayed.def
 expect_failure no_parasitics \
     {^FAIL +parasitics +no parasitics at } \
