@@ -29,7 +29,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         scan-shift-final scan-shift-final-fault \
         xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
         stream-compare stream-compare-fault stream-compare-edge register-compare register-compare-fault \
-        density drc-extra signoff clean FORCE enable-duty enable-duty-fault
+        density drc-extra signoff signoff-record clean FORCE enable-duty enable-duty-fault
 all: place
 
 # Stages rerun when the content of their inputs changes, not their dates: each
@@ -836,15 +836,18 @@ reset-timed-fault: reset-timed-setup
 	grep -m1 -E '^ERROR .*changed [0-9.]+ ns after the last clk_link edge' build/faults/timed_window.log
 
 # The sign-off DRC with the kit's extra rules, which the release bars leave
-# out at this size. It runs on one core for about three hours, so the
-# configuration is written with six times the time-outs.
+# out at this size. The maximal rule set alone takes about two hours and
+# 12 GB, so the configuration is written with six times the time-outs, and
+# the run must have the machine to itself. On four cores the other decks run
+# beside the maximal set, for about 23 GB in all.
+DRC_EXTRA_CORES ?= 4
 drc-extra: $(BUILD)/fill/tfa.gds
 	mkdir -p build/signoff
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design  = /patience = 6\n&/' \
 	    signoff/tfa.toml > build/signoff/tfa_extra_rules.toml
 	grep -q '^extra_rules = true$$' build/signoff/tfa_extra_rules.toml
 	grep -q '^patience = 6$$' build/signoff/tfa_extra_rules.toml
-	signoff run build/signoff/tfa_extra_rules.toml -j 1 --only drc --out build/signoff/drc_extra
+	signoff run build/signoff/tfa_extra_rules.toml -j $(DRC_EXTRA_CORES) --only drc --out build/signoff/drc_extra
 
 # The kit's density rules on the filled GDS, outside the sign-off command,
 # which does not check density by default
@@ -1040,8 +1043,11 @@ OWN_CHECKS += enable-duty enable-duty-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run, and the power of the
 # run is broken down after it. Every check runs whatever the verdicts before
-# it, and any failure fails the target. SIGNOFF_FLAGS=--record
-# writes a new runs/signoff.csv after an intended change of the design.
+# it, and any failure fails the target. SIGNOFF_FLAGS=--record writes a new
+# runs/signoff.csv after an intended change of the design. The release bars
+# compare the figures with that record, so --record and --release cannot be
+# given together, and a release after such a change needs make signoff-record
+# first.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
 	status=0; \
@@ -1052,6 +1058,12 @@ signoff: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
 	$(MAKE) --no-print-directory -j 1 power-breakdown power-breakdown-fault || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
 	exit $$status
+
+# The checks whose figures runs/signoff.csv records
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
+signoff-record: $(BUILD)/final/6_final.odb $(BUILD)/fill/tfa.gds
+	$(MAKE) --no-print-directory -j 1 power-sources
+	signoff run signoff/tfa.toml -j $(SIGNOFF_CORES) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # The sky130 reference is synthesized only, so the groups that judge a layout
 # do not apply to it. CI runs its quick groups. The bench, coverage and mutants
