@@ -112,9 +112,36 @@ ECO patch            1         0
 Sum                  8,626     6,607
 ===================  ========  ========
 
-Hold took 681 buffers more than in release 1.2. Their cause was not
-analysed further. The worst hold paths of this layout start at a ``scan_in``
-pin and inside bank 2.
+Hold took 681 buffers more than in release 1.2. All 952 bind at the fast
+corner, 941 of them in func. Their cause was traced after this run, on the
+final DEF and the finish stage's parasitics of this layout and of release
+1.2, by following each hold buffer to the ends it feeds and timing their
+worst paths. The buffers by the pin they protect are given in the following
+table.
+
+=======================================================  ===========  ========
+Protected pin                                            Release 1.2  power-04
+=======================================================  ===========  ========
+Scan link between two gated branches (``SCD``)           82           436
+Other scan links                                         44           25
+Readout port into a gated ingest slot (``D``)            0            331
+Register to register (``D``)                             125          78
+SRAM pins                                                15           82
+Output ports, or no end found                            5            0
+=======================================================  ===========  ========
+
+The chains are stitched by location, so with 7,338 flip-flops behind 99
+gated branches a scan link crosses from one branch to another 3,065 times,
+against 248 in release 1.2. The two clock paths of such a link part above the
+gates, and the pessimism removal gives back 0.03 ns of the early and late
+derates in place of 0.09 ns, which puts the short scan path inside the hold
+margin of 0.1 ns. The readout data inputs lost the 0.10 ns of the hold
+multiplexers in front of the ingest slots, whose registers are now clocked
+0.06 ns after the mean register arrival that the port budgets refer to. The
+gates' own delay (0.07 to 0.11 ns at fast), the hold margin and the resize
+stage did not change. A scan stitch that keeps each gated branch together
+would remove most of the scan-link buffers. It was not tried, and the figures
+come from this one build.
 
 4. Timing and clock trees
 =========================
