@@ -27,7 +27,7 @@ SDC          := constraints/func.sdc constraints/shift.sdc
         check-views-abstract check-views-abstract-fault views-compare views-compare-fault \
         check-floorplan check-floorplan-fault scan-shift scan-shift-fault \
         scan-shift-final scan-shift-final-fault \
-        xcheck xcheck-fault equiv early function sky130 sky130-function ci lanes \
+        xcheck xcheck-fault equiv equiv-final equiv-final-fault early function sky130 sky130-function ci lanes \
         stream-compare stream-compare-fault stream-compare-edge register-compare register-compare-fault \
         density drc-extra signoff signoff-record clean FORCE enable-duty enable-duty-fault
 all: place
@@ -625,6 +625,24 @@ equiv: $(BUILD)/place/3_place.odb
 	$(call EQUIVALENCE_PROOF,$(BUILD)/place/3_place.v,$(BUILD)/synth/hints,$(BUILD)/equiv)
 	tail -n 1 $(BUILD)/equiv/run.log
 
+# The RTL against the final netlist. It stands in for the sign-off command's
+# rtl check, which cannot read the link FIFO's words (signoff/pending).
+equiv-final: $(BUILD)/final/6_final.odb
+	$(call EQUIVALENCE_PROOF,$(BUILD)/final/6_final.v,$(BUILD)/synth/hints,$(BUILD)/equiv_final)
+	tail -n 1 $(BUILD)/equiv_final/run.log
+
+# The proof must end not equivalent (exit 1) on a copy of the final netlist
+# in which two registers take each other's data input
+EQUIV_FAULT := build/faults/equiv_final
+equiv-final-fault: $(BUILD)/final/6_final.odb
+	mkdir -p $(EQUIV_FAULT)
+	$(PYTHON) tests/compare/swap_data.py $(BUILD)/final/6_final.v $(EQUIV_FAULT)/swapped.v \
+	    $(COMPARE_SWAP) > $(EQUIV_FAULT)/swapped.txt
+	status=0; \
+	$(call EQUIVALENCE_PROOF,$(EQUIV_FAULT)/swapped.v,$(BUILD)/synth/hints,$(EQUIV_FAULT)/proof) || status=$$?; \
+	tail -n 1 $(EQUIV_FAULT)/proof/run.log; \
+	test $$status -eq 1 || { echo "the proof missed swapped data inputs (exit $$status)"; exit 1; }
+
 # The floorplan check on the final layout, fill and tree buffers included,
 # and the clock trees against their targets with the slow parasitics. Both
 # run, and a log without its verdict line is shown in full.
@@ -1039,7 +1057,7 @@ OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-vie
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
 OWN_CHECKS += stream-compare-edge trigger-mutants trigger-mutants-fault survivor-tests survivor-tests-fault \
               register-compare register-compare-fault check-fill-timing check-fill-timing-fault
-OWN_CHECKS += enable-duty enable-duty-fault
+OWN_CHECKS += enable-duty enable-duty-fault equiv-final equiv-final-fault
 # The feed points follow the grid, which moves with the die, so they are
 # written again from the final layout ahead of the run, and the power of the
 # run is broken down after it. Every check runs whatever the verdicts before
