@@ -39,8 +39,10 @@ module tfa_bank (
   logic        clear_clk;
   logic        clear_enable;
 
-  logic [8:0]  queue_address   [QUEUE_DEPTH];
-  logic [47:0] queue_counts    [QUEUE_DEPTH];
+  // Packed, because every word loads on a gated clock of its own and an
+  // unpacked array would read as a memory with one write clock per word.
+  logic [QUEUE_DEPTH-1:0][8:0]  queue_address;
+  logic [QUEUE_DEPTH-1:0][47:0] queue_counts;
   logic [1:0]  queue_write_pointer;
   logic [1:0]  queue_read_pointer;
   logic [2:0]  queue_count;

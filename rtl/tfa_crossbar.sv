@@ -44,8 +44,10 @@ module tfa_crossbar (
   logic [47:0] granted_counts [4];
 
   logic [3:0]  stage1_valid;
-  logic [8:0]  stage1_address [4];
-  logic [47:0] stage1_counts [4];
+  // Packed, because every word loads on a gated clock of its own and an
+  // unpacked array would read as a memory with one write clock per word.
+  logic [3:0][8:0]  stage1_address;
+  logic [3:0][47:0] stage1_counts;
 
   logic [3:0]  stage2_valid;
   logic [8:0]  stage2_address [4];

@@ -49,9 +49,11 @@ module tfa_drain (
   logic [2:0]  flight_first;
   logic [2:0]  flight_last;
 
-  logic [63:0] buffer_counts [BUFFER_DEPTH];
-  logic        buffer_first  [BUFFER_DEPTH];
-  logic        buffer_last   [BUFFER_DEPTH];
+  // Packed, because every word loads on a gated clock of its own and an
+  // unpacked array would read as a memory with one write clock per word.
+  logic [BUFFER_DEPTH-1:0][63:0] buffer_counts;
+  logic [BUFFER_DEPTH-1:0]       buffer_first;
+  logic [BUFFER_DEPTH-1:0]       buffer_last;
   logic [5:0]  write_select;
   logic [5:0]  read_select;
   logic [2:0]  count;

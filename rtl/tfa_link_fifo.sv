@@ -74,7 +74,9 @@ module tfa_link_fifo (
   // Write side
   // ---------------------------------------------------------------------------
 
-  logic [65:0] memory [DEPTH];
+  // Packed, because every word loads on a gated clock of its own and an
+  // unpacked array would read as a memory with one write clock per word.
+  logic [DEPTH-1:0][65:0] memory;
   logic [4:0]  write_pointer;
   logic [4:0]  write_pointer_next;
   logic [4:0]  write_gray;

@@ -253,8 +253,10 @@ module tfa_predictor (
   // ---------------------------------------------------------------------------
 
   // Entry 0 drives the residual stream, and a release shifts the rest down.
-  logic [67:0] entry_mapped [DEPTH];
-  logic [63:0] entry_raw    [DEPTH];
+  // Packed, because every word loads on a gated clock of its own and an
+  // unpacked array would read as a memory with one write clock per word.
+  logic [DEPTH-1:0][67:0] entry_mapped;
+  logic [DEPTH-1:0][63:0] entry_raw;
   logic        entry_first  [DEPTH];
   logic        entry_last   [DEPTH];
   logic [2:0]  entry_count;
