@@ -1,19 +1,19 @@
 name,figure,value
 tfa,bench_accumulate_cycles,4096
 tfa,bench_stream_ns,40986
-tfa,cell_area_um2,877903
+tfa,cell_area_um2,783866
 tfa,core_area_um2,7.08028e+06
 tfa,die_area_um2,7.19473e+06
-tfa,excepted_endpoints,522
+tfa,excepted_endpoints,526
 tfa,exceptions,58
-tfa,hold_slack_ns,0.02683
+tfa,hold_slack_ns,0.027453
 tfa,max_delays_ns,30
 tfa,period_ns,10
-tfa,power_mw,38.3215
-tfa,setup_slack_ns,1.27736
-tfa,synth_cells,39698
-tfa,timed_endpoints,36592
-tfa,wire_length_um,3.63306e+06
+tfa,power_mw,28.9016
+tfa,setup_slack_ns,1.03413
+tfa,synth_cells,27576
+tfa,timed_endpoints,36786
+tfa,wire_length_um,3.1616e+06
 tfa-eco,bench_accumulate_cycles,4096
 tfa-eco,bench_stream_ns,40986
 tfa-eco,cell_area_um2,878315
