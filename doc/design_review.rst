@@ -362,7 +362,7 @@ work started. It was read against the requirements, the earlier findings, the
 clock-gate, floorplan and clock-tree sections of the specification, runs
 signoff-07, synth-01 and fill-01, the activity bench and the sign-off
 command's notes. Items PR-1 to PR-5 come from that review and changed the
-plan. Items RR-1 to RR-4 were found during the work. Each is given in the
+plan. Items RR-1 to RR-8 were found during the work. Each is given in the
 following table with the test or run that covers its fix.
 
 +-------+----------------------------------------+----------+------------------------------------+----------------------------+
@@ -379,7 +379,7 @@ following table with the test or run that covers its fix.
 | PR-2  | The locked testbench carries change 1  | High     | Change 1 was folded into the RTL,  | CI's lock, design and      |
 |       | while the sources kept it as a patch,  |          | model, constraints and testbench   | bench checks on that       |
 |       | so a landing of either alone fails     |          | in one commit (d87390c), and its   | commit; release notes,     |
-|       | elaboration or the lock.               |          | ECO targets left. The release      | section 1                  |
+|       | elaboration or the lock.               |          | ECO targets left. The release      | section 2                  |
 |       |                                        |          | notes say that a repeat of the     |                            |
 |       |                                        |          | sign-off of releases 1.0 to 1.2    |                            |
 |       |                                        |          | needs the lock of their time.      |                            |
@@ -429,18 +429,62 @@ following table with the test or run that covers its fix.
 |       | -3.5 ns on the synthesized netlist     |          |                                    |                            |
 |       | with ideal wires.                      |          |                                    |                            |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------+
-| RR-4  | On the gated RTL the design's own      | Medium   | The synchronizer stage is caught   | The sign-off command's     |
-|       | bench catches 25 of 30 mutants of the  |          | by a new bench (make survivor-     | mutants check; make        |
-|       | sign-off draw, one below the release   |          | tests). The flush acknowledge and  | survivor-tests; make       |
-|       | bar of 26. Two survivors (a gate's     |          | the gate enable's reset term are   | mutant-proofs              |
-|       | test enable held at 1, and the reset   |          | proved equivalent on their modules |                            |
-|       | term of the stream enable inverted)    |          | (make mutant-proofs). group_any    |                            |
-|       | are caught by the activity bench,      |          | and the framer load are argued     |                            |
-|       | which a release does not count. Three  |          | equivalent                         |                            |
-|       | (a flush acknowledge, a synchronizer   |          | (tests/mutants/README.rst); the    |                            |
-|       | stage and the coder's group_any left   |          | proof of group_any ends undecided. |                            |
-|       | without reset) were caught by none,    |          | The own-bench figure stays open,   |                            |
-|       | and two of the control draw (a framer  |          | since a release counts the locked  |                            |
-|       | load under a discard, the reset term   |          | bench alone.                       |                            |
-|       | of a gate enable) neither.             |          |                                    |                            |
+| RR-4  | On the gated RTL the design's own      | Medium   | With the word arrays packed (RR-7) | The sign-off command's     |
+|       | bench caught 25 of 30 mutants of the   |          | the command's prover proves the    | mutants check in run       |
+|       | sign-off draw (run signoff-08), one    |          | flush acknowledge and the gate     | signoff-09; make survivor- |
+|       | below the release bar of 26. Two       |          | enable's reset term equivalent and | tests; make mutant-proofs  |
+|       | survivors (a gate's test enable held   |          | draws others in their place, and   |                            |
+|       | at 1, and the reset term of the stream |          | the own bench catches 26 of 30.    |                            |
+|       | enable inverted) are caught by the     |          | The synchronizer stage is caught   |                            |
+|       | activity bench, which a release does   |          | by a new bench (make survivor-     |                            |
+|       | not count. Three (a flush acknowledge, |          | tests). group_any and the framer   |                            |
+|       | a synchronizer stage and the coder's   |          | load are argued equivalent         |                            |
+|       | group_any left without reset) were     |          | (tests/mutants/README.rst), and    |                            |
+|       | caught by none, and two of the control |          | the proof of group_any ends        |                            |
+|       | draw (a framer load under a discard,   |          | undecided.                         |                            |
+|       | the reset term of a gate enable)       |          |                                    |                            |
+|       | neither. The command's prover could    |          |                                    |                            |
+|       | not model the RTL's memories, so it    |          |                                    |                            |
+|       | tried no survivor.                     |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-5  | The gated layout of run power-04 has   | Low      | None yet. The cause is recorded,   | Run power-04, section 3;   |
+|       | 952 hold buffers against 271 in        |          | and a stitch that keeps each gated | hold and power of run      |
+|       | release 1.2. The chains are stitched   |          | branch together is the proposed    | signoff-10                 |
+|       | by location, so 3,065 scan links cross |          | fix. The causes were not traced    |                            |
+|       | between two gated branches, whose      |          | again on the release layout.       |                            |
+|       | clock paths part above the gates and   |          |                                    |                            |
+|       | keep 0.03 ns of derate pessimism, and  |          |                                    |                            |
+|       | the readout inputs lost the delay of   |          |                                    |                            |
+|       | the hold multiplexers in front of the  |          |                                    |                            |
+|       | ingest slots. The release layout has   |          |                                    |                            |
+|       | 1,609.                                 |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-6  | The clock-tree fault target expected   | Low      | The target accepts any flip-flop   | make check-final-clock-    |
+|       | the latest flip-flop of release 1.2's  |          | of the delayed leaf (commit        | fault in run signoff-08    |
+|       | layout, median_counts[54]. On the      |          | 4419a8a).                          |                            |
+|       | gated layout the check flagged the     |          |                                    |                            |
+|       | delayed leaf but named                 |          |                                    |                            |
+|       | median_counts[60], and the target      |          |                                    |                            |
+|       | failed in the first release run.       |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-7  | The sign-off rtl check could not read  | Medium   | The arrays are packed vectors      | The rtl check in run       |
+|       | the RTL of commit 4419a8a. Sixteen     |          | (commit cde69ce), so that every    | signoff-09; make equiv-    |
+|       | word arrays (the link FIFO, the four   |          | reader takes each word as a        | final and its fault        |
+|       | bank queues, the crossbar's first      |          | register. Synthesis gives the same |                            |
+|       | stage, the drain buffer and the        |          | netlist but for those registers'   |                            |
+|       | predictor's output queue) load on one  |          | names. make equiv-final proves the |                            |
+|       | gated clock per word, and its readers  |          | RTL equal to the final netlist     |                            |
+|       | leave such a memory unmapped. The      |          | beside the check.                  |                            |
+|       | sign-off mutant prover stopped on the  |          |                                    |                            |
+|       | same memories.                         |          |                                    |                            |
++-------+----------------------------------------+----------+------------------------------------+----------------------------+
+| RR-8  | The compare of the hand-off            | Low      | The compare pairs each endpoint's  | make check-views-sdc and   |
+|       | constraints with sign-off took each    |          | worst path at a port (commit       | its fault in run           |
+|       | port's worst slack over the endpoints  |          | d992e7e). Every endpoint then lies | signoff-10                 |
+|       | that each timer listed. On the layout  |          | within 10 ps.                      |                            |
+|       | of commit cde69ce an endpoint's two    |          |                                    |                            |
+|       | worst hold paths lay 3.4 ps apart, the |          |                                    |                            |
+|       | timers named different starts, and the |          |                                    |                            |
+|       | check failed by 36.7 ps at             |          |                                    |                            |
+|       | ring_in_data[4] in run signoff-09.     |          |                                    |                            |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------+

@@ -1940,13 +1940,13 @@ Flip-flops with a hold multiplexer             6,222            547
 ``sg13g2_a22oi_1``                             8,988            4,761
 Clock gates                                    7                99
 Cell area at the floorplan                     870,039 um2      765,405 um2
-Logic cells as placed (without decap, fill)    878,315 um2      775,172 um2
+Logic cells as placed (without decap, fill)    878,315 um2      783,866 um2
 sky130 reference, synthesized cells            28,214           26,432
 =============================================  ===============  ===============
 
 The cell area at the floorplan counts scan flip-flops and tie cells before
 placement, so it sits below the placed area by the repair buffers and the
-clock trees. The placed figure is that of run power-04. The count of
+clock trees. The placed figure is that of run signoff-09. The count of
 flip-flops with a hold multiplexer is that of the first gated netlist (1,603)
 less the 1,056 bits of the FIFO memory, which have gates of their own since.
 The synthesis estimate of the layout meets the core clock with 0.07 ns to
@@ -1969,8 +1969,8 @@ release 1.2's in the chip's floorplan. The sign-off run holds the outline,
 pins and pin order to the final DEF of release 1.2. The L-shaped core
 holds 5,929,125 um2, of which the ten macros take 2,214,317 um2. At the
 standard-cell area target of 790,000 um2 the utilization over the L is
-therefore 50.7%, and it is reported as it comes, without padding (50.4% in
-run power-04). The
+therefore 50.7%, and it is reported as it comes, without padding (50.6% in
+run signoff-09). The
 floorplan check takes its utilization range from the expected cell area
 rather than from the 52% of release 1.0.
 
