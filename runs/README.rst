@@ -42,6 +42,11 @@ power-02          c7689d1  final       +1.478 ns         0           +0.047 ns  
 drc-extra-01      31157f7  DRC         n/a               n/a         n/a        n/a       0      878,315 um2, 52.2%
 power-03          74cd986  final       +1.112 ns         0           +0.044 ns  n/a       n/a    791,990 um2, 50.7%
 power-04          8bb8265  final       +1.158 ns         0           +0.042 ns  n/a       n/a    775,172 um2, 50.4%
+signoff-08        4419a8a  sign-off    +1.158 ns         0           +0.042 ns  0         0      775,172 um2, 50.4%
+signoff-09        44bc3f2  sign-off    +1.034 ns         0           +0.027 ns  0         0      783,866 um2, 50.6%
+views-02          44bc3f2  views       n/a               n/a         n/a        n/a       n/a    783,866 um2, 50.6%
+signoff-10        d992e7e  sign-off    +1.034 ns         0           +0.027 ns  0         0      783,866 um2, 50.6%
+drc-extra-02      d992e7e  DRC         n/a               n/a         n/a        n/a       open   783,866 um2, 50.6%
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -49,11 +54,15 @@ pins, left to the clock-tree stage. From the routed runs on, hold is the
 sign-off command's at the fast corner, overflow counts global-route edges
 short of tracks, and DRC counts the router's and the kit deck's markers,
 for run signoff-06 with the kit's extra rules too. runs/signoff.csv holds
-the figures recorded on the layout of run signoff-05, after the fill, the
+under the name tfa the figures of release 2.0, recorded by ``make
+signoff-record`` on a build of commit cde69ce, whose layout equals that of
+runs signoff-09 and signoff-10, and under tfa-eco those of release 1.2's
+ECO. Before release 2.0 it held the
+figures recorded on the layout of run signoff-05, after the fill, the
 written pin order and the change to the kit's Liberty (signoff-04 had
-recorded them after the RTL change of design review items DR-12 and DR-13).
-Run signoff-06 has the same routed database and compared its figures with
-that file. Run eco-01 gives the ECO stage's own timing of the
+recorded them after the RTL change of design review items DR-12 and DR-13),
+and run signoff-06, with the same routed database, compared its figures with
+them. Run eco-01 gives the ECO stage's own timing of the
 layout tool, hold at the fast corner, and the router's markers. Run
 clocks-01 measured the clock trees of the final layout and gives no timing
 of its own. Runs abstract-trial-01 and abstract-trial-02 check the hand-off
@@ -74,3 +83,10 @@ through fill and DRC. Run drc-extra-01 ran the PDK's extra DRC rules on the
 GDS of release 1.2, rebuilt from commit 31157f7, and its DRC column counts
 every deck of the sign-off command's DRC with them. Runs power-03 and
 power-04 are judged like power-02; their power is 29.428 and 28.763 mW.
+Run signoff-08 judged the layout of power-04 with the release bars and
+ended in SIGNOFF FAIL on the mutants of the design's own bench and on the rtl
+check. Run signoff-09 is the release run of the layout with packed word
+arrays, whose sign-off run ended in SIGNOFF PASS while one own check failed, and
+run signoff-10 repeats it from a clean checkout after the fix of that check.
+Run views-02 compares the hand-off views of that layout with those of
+release 1.2, and run drc-extra-02 ran the PDK's extra DRC rules on its GDS.
