@@ -625,8 +625,7 @@ equiv: $(BUILD)/place/3_place.odb
 	$(call EQUIVALENCE_PROOF,$(BUILD)/place/3_place.v,$(BUILD)/synth/hints,$(BUILD)/equiv)
 	tail -n 1 $(BUILD)/equiv/run.log
 
-# The RTL against the final netlist. It stands in for the sign-off command's
-# rtl check, which cannot read the link FIFO's words (signoff/pending).
+# The RTL against the final netlist, beside the sign-off command's rtl check
 equiv-final: $(BUILD)/final/6_final.odb
 	$(call EQUIVALENCE_PROOF,$(BUILD)/final/6_final.v,$(BUILD)/synth/hints,$(BUILD)/equiv_final)
 	tail -n 1 $(BUILD)/equiv_final/run.log

@@ -574,23 +574,23 @@ the patched copy of the sources (``build/eco/build/tfa/views/``), at commit
 
 Release 2.0 is a new implementation of release 1.2's function, with clock
 gates on register groups and layout repair by class (specification, section
-14). It is not signed off yet. The figures of this section come from run
-power-04, the layout of commit 8bb8265, and from run views-01, which compares
-its hand-off views with those of release 1.2. The register map, the reset
-behaviour and the link stream are those of release 1.2. What changes for the
-chip is given in the following table.
+14). It was signed off by run signoff-10 (release notes, section 1), and the
+figures of this section come from run views-02, which compares its hand-off
+views with those of release 1.2. The register map, the reset behaviour and
+the link stream are those of release 1.2. What changes for the chip is given
+in the following table.
 
 ==========================  ====================================================================
 Item                        Change in release 2.0
 ==========================  ====================================================================
-Outline, pins, pin order    Identical to release 1.2 (sign-off ``frozen`` check and run views-01)
-Abstract                    Same size, pins and obstructions; the antenna figures differ on 317
+Outline, pins, pin order    Identical to release 1.2 (sign-off ``frozen`` check and run views-02)
+Abstract                    Same size, pins and obstructions; the antenna figures differ on 208
                             pins, so the chip's antenna check must read the abstract of
                             release 2.0
 Supplies                    Same grid and feed points
 Timing models               Same arcs, new figures (below)
 Netlist, SPEF, GDS          Written from the new layout
-Power on the workload       28.8 mW at the typical corner, against 38.3 mW
+Power on the workload       28.9 mW at the typical corner, against 38.3 mW
 ==========================  ====================================================================
 
 Each clock's insertion at its pin, as the functional timing model of the
@@ -600,29 +600,31 @@ the clock pin.
 ==========  =================  =================  ==============  ==============
 Clock       Release 1.2        Release 2.0        Load, 1.2 (fF)  Load, 2.0 (fF)
 ==========  =================  =================  ==============  ==============
-clk_core    1.337 to 2.324     1.486 to 2.256     26.9            35.5
-clk_link    0.474 to 0.504     0.421 to 0.462     65.5            22.6
-clk_ring    0.772 to 0.830     0.682 to 0.758     19.4            97.8
+clk_core    1.337 to 2.324     1.385 to 2.359     26.9            27.7
+clk_link    0.474 to 0.504     0.454 to 0.497     65.5            27.9
+clk_ring    0.772 to 0.830     0.569 to 0.659     19.4            86.7
 ==========  =================  =================  ==============  ==============
 
 The clk_ring pin load grew by the wire from the pin to the root buffer of its
-tree. The port figures that move most are given in the following table, from
-the functional models (run views-01 gives every clock, mode and corner).
+tree, and the chip's driver of that clock must be sized for it. The port
+figures that move most are given in the following table, from the
+functional models (run views-02 gives every clock, mode and corner).
 
 ==================  ======  ===================  ======  ====================================
 Ports               Corner  Arc                  Change  Note
 ==================  ======  ===================  ======  ====================================
-``ro*_data``        fast    Hold                 +0.275  Worst at ``ro0_data[17]``, 0.713 ns
+``ro*_data``        fast    Hold                 +0.302  Worst at ``ro0_data[17]``, 0.693 ns
                                                          in all
-``ro*_data``        slow    Setup                -0.780  Less required setup
-``ro*_ready``       slow    Clock-to-output max  +0.311  3.532 ns of the 4.5 ns budget
-``link_data``       slow    Clock-to-output max  -0.865  Earlier and closer together
-``link_ready``      slow    Setup                +0.736  4.938 ns
-``ring_in_frame``   slow    Hold                 -0.212
+``ro*_data``        slow    Setup                -0.833  Less required setup
+``ro*_ready``       slow    Clock-to-output max  -0.223  3.339 ns of the 4.5 ns budget
+``link_data``       slow    Clock-to-output max  +0.554  At ``link_data[23]``, 1.831 ns at
+                                                         most
+``link_ready``      slow    Setup                -0.903  3.299 ns
+``ring_in_frame``   slow    Hold                 -0.387
 ==================  ======  ===================  ======  ====================================
 
 The chip's timing must be run again with the models of release 2.0, since
-the readout inputs need up to 0.275 ns more hold at the fast corner. The
+the readout inputs need up to 0.302 ns more hold at the fast corner. The
 port budgets of the specification hold on the block's side in the sign-off
 run of the layout. ``make views-compare BASE_VIEWS=...`` repeats the compare
 against the views of any earlier build.

@@ -6,7 +6,125 @@
 Whitewater-TFA release notes
 ===============================
 
-1. Release 1.2
+1. Release 2.0
+==============
+
+Release 2.0, commit 495cfed, is a new implementation of the function of
+release 1.2 that takes 25% less power and 11% less standard-cell area. Register
+groups that load under one enable are clocked through gates of their own in
+place of the hold multiplexers that flip-flops without an enable need, and
+the layout repairs by class (specification, section 14). The outline, pins,
+pin order, clocks, modes, register map, latency and link stream are those of
+release 1.2, so its abstract takes the place of release 1.2's in the chip's
+floorplan. The release was signed off by run signoff-10, made from a clean
+checkout of commit d992e7e with an empty build folder::
+
+    make clean
+    make signoff SIGNOFF_FLAGS=--release
+
+Every own check passed, and the sign-off command ended in SIGNOFF PASS.
+The figures that the release bars compare with were recorded beforehand on
+the same layout by ``make signoff-record``. The PDK's extra DRC rules, which
+the release bars leave out at this size, ran on the same GDS in run
+drc-extra-02 and had not ended when this was written. The release commit
+adds to commit d992e7e only documents, run records and a comment of the
+Makefile.
+
+1.1 Changes since release 1.2
+-----------------------------
+
+- Change 1 is part of the sources, the testbench, the reference model and
+  the constraints, and the block is built from them from synthesis on. The
+  ECO stage stays for later changes.
+- The block has 99 clock gates, all on ``clk_core`` and built from
+  ``tfa_clock_gate``. These are the seven of release 1.2, 76 on register
+  groups and 16 on the words of the link FIFO's memory (specification,
+  section 14.3). Each is open while its domain is in reset and closed while
+  every unit is idle, and ``scan_en`` opens it. The FIFO's write and word
+  gates stay shut in a core reset, so that words the link side still reads
+  are not overwritten. ``clk_link`` and ``clk_ring`` have no new gate.
+- 5,675 flip-flops lose their hold multiplexers (6,222 to 547).
+- Tie cells are shared by up to eight loads within 20 um, fanout splits that
+  timing does not need are removed, and a stage after routing downsizes cells
+  on paths with slack, timed with the fill estimate (run repair-01).
+- The die is that of release 1.0, and the floorplan check takes its
+  utilization range from the synthesized area.
+- The word arrays that load on a gated clock per word (the link FIFO, the
+  bank queues, the crossbar's first stage, the drain buffer and the
+  predictor's output queue) are packed vectors, so that the sign-off rtl
+  check and mutant prover read them as registers (design review, RR-7).
+- The sign-off configuration bounds power and cell area as goals, and holds
+  the outline, pins and pin order to those of release 1.2.
+- ``make enable-duty`` holds every gate to its rules on the workload, and
+  ``make power-breakdown`` breaks the power of a sign-off run down by group,
+  unit and cell class. Both run in ``make signoff``.
+
+1.2 Contents and figures
+------------------------
+
+The hand-off views are written by ``make views`` into ``build/tfa/views/``:
+the abstract, the timing models of both modes at three corners, the
+constraints, the netlist, the parasitics and the GDS. The abstract has the
+size, pins and obstructions of release 1.2's, and its antenna figures differ
+on 208 pins (run views-02). The figures of the two releases are given in the
+following table, from runs signoff-10 and signoff-07.
+
+==============================  ================  ================
+Figure                          Release 1.2       Release 2.0
+==============================  ================  ================
+Setup, func, slow               +1.277 ns         +1.034 ns
+Setup, slow, wires x1.30        about +0.87 ns    +0.180 ns
+Hold, func, fast                +0.050 ns         +0.027 ns
+Hold, shift, fast               +0.027 ns         +0.027 ns
+Setup, shift, slow              +7.078 ns         +7.307 ns
+DRC, main rules; LVS            0, match          0, match
+DRC, extra rules                0 (drc-extra-01)  open
+IR drop                         0.029%            0.023%
+Power, workload                 38.3 mW           28.9 mW
+Clock network and gates         6.8 mW            4.8 mW
+Flip-flops                      17.4 mW           11.1 mW
+Cells placed                    49,953            37,236
+Cell area                       878,315 um2       783,866 um2
+Clock gates                     7                 99
+Hold buffers                    271               1,609
+Tie cells                       4,296             2,079
+``clk_core`` skew, insertion    0.398, 2.276 ns   0.449, 2.309 ns
+``clk_ring`` insertion          0.786 ns          0.774 ns
+Mutants, own bench              27 of 30          26 of 30
+==============================  ================  ================
+
+The integration notes (section 11) give each clock's insertion and the port
+figures of the timing models against those of release 1.2.
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.2 (section 2.3) stand, but for those of the ECO.
+Those of release 2.0 are these:
+
+- The design's own bench misses four of the 30 mutants of the sign-off draw,
+  which the release bar allows. One is caught by a new bench, two by the
+  activity bench alone, which a release does not count, and one is argued
+  equivalent with its proof undecided (tests/mutants/README.rst).
+- The readout data inputs need up to 0.302 ns more hold at the fast corner
+  than in release 1.2, and the ``clk_ring`` pin load is four times that of
+  release 1.2 (integration notes, section 11), so the chip's timing must be
+  run again with the new views.
+- The hold buffers rose from 271 to 1,609. On an earlier layout of the same
+  netlist most protected scan links between gated branches, since the chains
+  are stitched by location, and the readout inputs into the gated ingest
+  slots (run power-04).
+- The ``clk_core`` skew of 0.449 ns and the ``clk_ring`` skew of 0.055 ns
+  lie 1 and 5 ps inside their targets of the specification, section 10.4.
+- The result of the PDK's extra DRC rules on the GDS of release 2.0 is
+  open (run drc-extra-02).
+- The gate-level runs from random starts cannot show a gate shut in reset,
+  so the enable duty table on the RTL holds that rule (design review, RR-1).
+- The five bench runs of change 1 remain an extra bench, which a release does
+  not count, and the 20 mutants of the trigger edge select stand beside the
+  draw (``make trigger-mutants``).
+
+2. Release 1.2
 ==============
 
 Release 1.2, commit 31157f7, adds change 1 (specification, section 13) to the
@@ -43,7 +161,7 @@ with change 1 and the expected test data, so a repeat of their sign-off at
 commits 3682309 and 31157f7 needs the lock of their time, and against the
 present lock it fails the lock check alone.
 
-1.1 Changes since release 1.1
+2.1 Changes since release 1.1
 -----------------------------
 
 - Register 0x07 ``TRIG_CTRL``, bit 0 ``EDGE``, selects the rising (0) or
@@ -59,7 +177,7 @@ present lock it fails the lock check alone.
 - The hand-off views, the sky130 reference netlist and its memory map are
   written again from the ECO layout and the changed RTL.
 
-1.2 Contents and figures
+2.2 Contents and figures
 ------------------------
 
 The views of release 1.2 are written by ``make views`` into
@@ -85,10 +203,10 @@ sky130 reference cells          26,909           26,861
 Mutants of the new logic        none             20 of 20 caught
 ==============================  ===============  ================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 1.1 (section 2.3) stand. Those of change 1 are
+The limitations of release 1.1 (section 3.3) stand. Those of change 1 are
 these:
 
 - The new bench runs are an extra bench of the ECO's sign-off configuration,
@@ -113,7 +231,7 @@ these:
   ECO at the release (run signoff-07). They passed with no marker after it
   (run drc-extra-01), on the same GDS.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1, commit e904684, hands the same routed block as release 1.0 to
@@ -131,7 +249,7 @@ PDK's extra rules (``make drc-extra``) ran on the same GDS and found no
 marker. The release commit adds to commit 21c94c2 only documents and run
 records.
 
-2.1 Changes since release 1.0
+3.1 Changes since release 1.0
 -----------------------------
 
 - The fill keeps the PDK's fill space between its own boxes. Release 1.0
@@ -151,10 +269,10 @@ records.
 - The README shows the final layout without fill, and each release is named
   by its commit.
 
-2.2 Contents and figures
+3.2 Contents and figures
 ------------------------
 
-The hand-off views are those of release 1.0 (section 3.1) but for the GDS,
+The hand-off views are those of release 1.0 (section 4.1) but for the GDS,
 which grew to 108,017,998 bytes with the Metal5 fill. Timing, power, IR drop,
 cell counts and area are those of run signoff-05 to the last digit, since
 the routed database did not change. The figures that changed are given in
@@ -172,17 +290,17 @@ Fill boxes                      313,602          357,503
 ``clk_core`` insertion delay    not bounded      2.276 ns (2.50)
 ==============================  ===============  ================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 3.4) stand, but for the Metal5
+The limitations of release 1.0 (section 4.4) stand, but for the Metal5
 windows and the extra rules, which release 1.1 meets. The density deck still
 flags the windows that overlap the notch and TopMetal2, which is the chip's.
 The clock-tree targets bound the slow corner only. The ECO stage has run
 without edits and once as a trial with hold repair, which found no free row
 space beyond the fill gaps.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0, commit 3682309, hands the tile frame aggregator ``tfa`` to chip
@@ -203,7 +321,7 @@ views (``make views``), passed every own check, and ended with the whole
 sign-off run under the release bars: SIGNOFF PASS. The run record gives the
 report lines.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The views that ``make views`` writes into ``build/tfa/views/`` are given in
@@ -232,7 +350,7 @@ File                               Size (bytes)  Content
 The written pin order is ``constraints/pin_order.csv``. None of the views is
 kept in the repository, and each is rebuilt from the committed files.
 
-3.2 Sign-off figures
+4.2 Sign-off figures
 --------------------
 
 The main figures of run signoff-05 are given in the following table against
@@ -267,7 +385,7 @@ older copy. That change alone cost 0.23 ns of setup slack and 0.03 ns of hold
 slack on the layout of run signoff-04. The written pin order, with its longer
 readout wires, and the new placement account for the rest.
 
-3.3 Changes since run signoff-04
+4.3 Changes since run signoff-04
 --------------------------------
 
 - The block carries decap cells and fill on Activ, GatPoly, Metal1 to Metal5
@@ -286,7 +404,7 @@ readout wires, and the new placement account for the rest.
   delays at four clock phases.
 - Sign-off reads the kit's standard-cell Liberty.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 - Six Metal5 density windows over the macros of the right arm and one over

@@ -46,7 +46,7 @@ signoff-08        4419a8a  sign-off    +1.158 ns         0           +0.042 ns  
 signoff-09        44bc3f2  sign-off    +1.034 ns         0           +0.027 ns  0         0      783,866 um2, 50.6%
 views-02          44bc3f2  views       n/a               n/a         n/a        n/a       n/a    783,866 um2, 50.6%
 signoff-10        d992e7e  sign-off    +1.034 ns         0           +0.027 ns  0         0      783,866 um2, 50.6%
-drc-extra-02      d992e7e  DRC         n/a               n/a         n/a        n/a       open   783,866 um2, 50.6%
+drc-extra-02      d992e7e  DRC         n/a               n/a         n/a        n/a       0      783,866 um2, 50.6%
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address

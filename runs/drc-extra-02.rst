@@ -24,24 +24,29 @@ marked as the first that the out-of-memory killer takes. Against the rule of
 this target it did not have the machine to itself. The release runs
 signoff-09 and signoff-10 ran beside it on up to ten cores, because the
 maximal rule set alone takes about two hours and the two could not both
-finish in the time left one after the other. The machine's used memory peaked
-at 33.3 GB of 47 GB, the maximal rule set at 11.8 by the last reading GB.
+finish in the time left one after the other.
 
 2. Result
 =========
 
-The decks' own reports give the following, as read at 17:57.
+The run ended at 18:14 after 2 h 57 min, with exit 0::
 
-======================================  ==============  =======
-Deck                                    Ended           Markers
-======================================  ==============  =======
-Wells                                   15:34           0
-Front-end tables                        15:49           0
-Main tables                             16:05           0
-Maximal rule set (the extra rules)      not yet         \-
-======================================  ==============  =======
+    PASS  drc          3 of 3 items passed, 10609 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+            note: density was not checked
 
-The maximal rule set had run for 2 h 32 min and not ended, against 2 h 4 min
-on the GDS of release 1.2 in run drc-extra-01, which had the machine nearly
-to itself. The result of the extra rules on release 2.0 therefore stays
-open.
+The decks' own logs give the figures of the following table.
+
+======================================  ==========  =======
+Deck                                    Time (s)    Markers
+======================================  ==========  =======
+Maximal rule set (the extra rules)      10,099      0
+Front-end tables                        929         0
+Wells (``nwell``, ``nbulay``)           528         0
+Main tables                             947         0
+======================================  ==========  =======
+
+The maximal rule set reported "Number of DRC errors for maximum rule set:
+0". Its process held 13.7 GB at most, and the machine's used memory peaked at
+33.3 GB of 47 GB. Release 2.0 therefore passes the extra rules. The density
+rules were not run on this GDS.
