@@ -9,7 +9,7 @@ Whitewater-TFA release notes
 1. Release 2.0
 ==============
 
-Release 2.0, commit 495cfed, is a new implementation of the function of
+Release 2.0, commit @REL@, is a new implementation of the function of
 release 1.2 that takes 25% less power and 11% less standard-cell area. Register
 groups that load under one enable are clocked through gates of their own in
 place of the hold multiplexers that flip-flops without an enable need, and
@@ -25,10 +25,9 @@ checkout of commit d992e7e with an empty build folder::
 Every own check passed, and the sign-off command ended in SIGNOFF PASS.
 The figures that the release bars compare with were recorded beforehand on
 the same layout by ``make signoff-record``. The PDK's extra DRC rules, which
-the release bars leave out at this size, ran on the same GDS in run
-drc-extra-02 and had not ended when this was written. The release commit
-adds to commit d992e7e only documents, run records and a comment of the
-Makefile.
+the release bars leave out at this size, found no marker on the same GDS
+(run drc-extra-02). The release commit adds to commit d992e7e only
+documents, run records and a comment of the Makefile.
 
 1.1 Changes since release 1.2
 -----------------------------
@@ -78,7 +77,7 @@ Hold, func, fast                +0.050 ns         +0.027 ns
 Hold, shift, fast               +0.027 ns         +0.027 ns
 Setup, shift, slow              +7.078 ns         +7.307 ns
 DRC, main rules; LVS            0, match          0, match
-DRC, extra rules                0 (drc-extra-01)  open
+DRC, extra rules                0 (drc-extra-01)  0 (drc-extra-02)
 IR drop                         0.029%            0.023%
 Power, workload                 38.3 mW           28.9 mW
 Clock network and gates         6.8 mW            4.8 mW
@@ -116,8 +115,6 @@ Those of release 2.0 are these:
   slots (run power-04).
 - The ``clk_core`` skew of 0.449 ns and the ``clk_ring`` skew of 0.055 ns
   lie 1 and 5 ps inside their targets of the specification, section 10.4.
-- The result of the PDK's extra DRC rules on the GDS of release 2.0 is
-  open (run drc-extra-02).
 - The gate-level runs from random starts cannot show a gate shut in reset,
   so the enable duty table on the RTL holds that rule (design review, RR-1).
 - The five bench runs of change 1 remain an extra bench, which a release does
