@@ -9,7 +9,7 @@ Whitewater-TFA release notes
 1. Release 2.0
 ==============
 
-Release 2.0, commit @REL@, is a new implementation of the function of
+Release 2.0, commit 7da4648, is a new implementation of the function of
 release 1.2 that takes 25% less power and 11% less standard-cell area. Register
 groups that load under one enable are clocked through gates of their own in
 place of the hold multiplexers that flip-flops without an enable need, and
