@@ -21,7 +21,7 @@ RTL_IHP      := $(shell grep -v -e '^\s*//' -e '^\s*\#' -e '^\s*$$' rtl/ihp.f)
 RTL_SKY130   := $(shell grep -v -e '^\s*//' -e '^\s*\#' -e '^\s*$$' rtl/sky130.f)
 SDC          := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all model cases bench bench-all lanes synth synth-sky130 floorplan pdn place \
+.PHONY: all model cases bench bench-all lanes lanes-fault synth synth-sky130 floorplan pdn place \
         cts route resize finish fill eco eco-fault views port-slack power-sources check-final \
         check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
         check-views-abstract check-views-abstract-fault views-compare views-compare-fault \
@@ -75,22 +75,41 @@ bench-all:
 	done < build/sim/runs.txt; \
 	test $$failed -eq 0
 
-# The bench's packer and escape runs with another number of coder lanes, on a
-# copy of the top whose default is changed (the bench never overrides it)
+# The bench's packer and beats runs with another number of coder lanes, on a
+# copy of the top whose default is changed (the bench never overrides it).
+# LANES_RTL names the folder of the sources, LANES_OUT that of the runs.
 LANES_TESTED := 2 3 4 6
+LANES_RTL    := rtl
+LANES_OUT    := build/lanes
 lanes:
 	for lanes in $(LANES_TESTED); do \
-	    mkdir -p build/lanes/$$lanes; \
-	    sed -E "s/(parameter int LANES = )[0-9]+/\1$$lanes/" rtl/tfa.sv > build/lanes/$$lanes/tfa.sv; \
-	    { grep -v 'rtl/tfa.sv' rtl/common.f; echo build/lanes/$$lanes/tfa.sv; cat rtl/ihp.f; \
-	      echo $(BENCH_FILES); } \
-	        > build/lanes/$$lanes/files.f; \
+	    mkdir -p $(LANES_OUT)/$$lanes; \
+	    sed -E "s/(parameter int LANES = )[0-9]+/\1$$lanes/" $(LANES_RTL)/tfa.sv > $(LANES_OUT)/$$lanes/tfa.sv; \
+	    { grep -v 'rtl/tfa.sv' rtl/common.f | sed 's#^rtl/#$(LANES_RTL)/#'; echo $(LANES_OUT)/$$lanes/tfa.sv; \
+	      sed 's#^rtl/#$(LANES_RTL)/#' rtl/ihp.f; echo $(BENCH_FILES); } \
+	        > $(LANES_OUT)/$$lanes/files.f; \
 	    for run in packer beats; do \
-	        $(call SIMULATE,build/lanes/$$lanes/files.f,tfa_tb,+test=$$run +period_ns=10) \
-	            > build/lanes/$$lanes/$$run.log 2>&1 || { tail -n 20 build/lanes/$$lanes/$$run.log; exit 1; }; \
-	        echo "LANES $$lanes $$run: $$(tail -n 1 build/lanes/$$lanes/$$run.log)"; \
+	        $(call SIMULATE,$(LANES_OUT)/$$lanes/files.f,tfa_tb,+test=$$run +period_ns=10) \
+	            > $(LANES_OUT)/$$lanes/$$run.log 2>&1 || { tail -n 20 $(LANES_OUT)/$$lanes/$$run.log; exit 1; }; \
+	        echo "LANES $$lanes $$run: $$(tail -n 1 $(LANES_OUT)/$$lanes/$$run.log)"; \
 	    done; \
 	done
+
+# The lane check must fail on a copy of the sources whose framer writes the
+# trailer's CRC without its final inversion, at LANES 3
+LANES_FAULT := build/faults/lanes
+lanes-fault:
+	rm -rf $(LANES_FAULT)
+	mkdir -p $(LANES_FAULT)
+	cp -r rtl $(LANES_FAULT)/rtl
+	sed -i 's/payload_words, ~crc_value};/payload_words, crc_value};/' $(LANES_FAULT)/rtl/tfa_framer.sv
+	! cmp -s rtl/tfa_framer.sv $(LANES_FAULT)/rtl/tfa_framer.sv
+	if $(MAKE) --no-print-directory lanes LANES_TESTED=3 LANES_RTL=$(LANES_FAULT)/rtl \
+	    LANES_OUT=$(LANES_FAULT)/runs > $(LANES_FAULT)/lanes.log 2>&1; then \
+	    grep '^LANES' $(LANES_FAULT)/lanes.log; echo "the lane check missed a trailer CRC without its inversion"; exit 1; fi
+	grep '^FAIL' $(LANES_FAULT)/lanes.log
+	grep -q '^BENCH FAIL' $(LANES_FAULT)/runs/3/packer.log
+	grep -q '^BENCH FAIL' $(LANES_FAULT)/runs/3/beats.log
 
 # The enable of every register group counted on the workload: its duty, its
 # loads while the domain reset is asserted and inside the bench's idle
@@ -1050,7 +1069,7 @@ early: $(BUILD)/place/3_place.odb
 SIGNOFF_CORES ?= 6
 OWN_CHECKS := views check-floorplan check-final check-final-clock-fault scan-shift scan-shift-final \
               scan-shift-final-fault xcheck reset-domains reset-domains-fault stream-compare \
-              stream-compare-fault lanes sky130 reset-timed reset-timed-fault
+              stream-compare-fault lanes lanes-fault sky130 reset-timed reset-timed-fault
 OWN_CHECKS += check-views-sdc check-views-sdc-fault check-views-models check-views-models-fault \
               check-views-abstract check-views-abstract-fault views-compare-fault abstract-trial abstract-trial-fault \
               mutant-proofs mutant-proofs-fault sky130-function eco eco-fault
@@ -1095,7 +1114,7 @@ sky130-function: build/tfa_sky130/synth/tfa.v
 
 # Every step runs, and the last line counts them
 CI_STEPS := model function bench-all synth reset-domains reset-domains-fault place check-floorplan \
-            check-floorplan-fault check-floorplan-order-fault check-floorplan-util-fault equiv early scan-shift scan-shift-fault xcheck xcheck-fault lanes sky130 \
+            check-floorplan-fault check-floorplan-order-fault check-floorplan-util-fault equiv early scan-shift scan-shift-fault xcheck xcheck-fault lanes lanes-fault sky130 \
             mutant-proofs mutant-proofs-fault
 ci:
 	@passed=0; failed=0; \
