@@ -58,7 +58,8 @@ BENCH_FILES  := tb/tfa_tb_pkg.sv tb/tfa_tb_ring_master.sv tb/tfa_tb_link_sink.sv
 bench:
 	mkdir -p build/sim
 	{ cat rtl/common.f rtl/ihp.f; echo $(BENCH_FILES); } > build/sim/files.f
-	$(call SIMULATE,build/sim/files.f,tfa_tb,+test=$(TEST) +period_ns=10)
+	$(call SIMULATE,build/sim/files.f,tfa_tb,+test=$(TEST) +period_ns=10) 2>&1 | tee build/sim/$(TEST).log
+	grep -qx 'BENCH PASS' build/sim/$(TEST).log
 
 # Every run of the bench list in design.json, each in its own log
 bench-all:
@@ -82,18 +83,21 @@ LANES_TESTED := 2 3 4 6
 LANES_RTL    := rtl
 LANES_OUT    := build/lanes
 lanes:
-	for lanes in $(LANES_TESTED); do \
+	failed=0; for lanes in $(LANES_TESTED); do \
 	    mkdir -p $(LANES_OUT)/$$lanes; \
 	    sed -E "s/(parameter int LANES = )[0-9]+/\1$$lanes/" $(LANES_RTL)/tfa.sv > $(LANES_OUT)/$$lanes/tfa.sv; \
 	    { grep -v 'rtl/tfa.sv' rtl/common.f | sed 's#^rtl/#$(LANES_RTL)/#'; echo $(LANES_OUT)/$$lanes/tfa.sv; \
 	      sed 's#^rtl/#$(LANES_RTL)/#' rtl/ihp.f; echo $(BENCH_FILES); } \
 	        > $(LANES_OUT)/$$lanes/files.f; \
 	    for run in packer beats; do \
-	        $(call SIMULATE,$(LANES_OUT)/$$lanes/files.f,tfa_tb,+test=$$run +period_ns=10) \
-	            > $(LANES_OUT)/$$lanes/$$run.log 2>&1 || { tail -n 20 $(LANES_OUT)/$$lanes/$$run.log; exit 1; }; \
-	        echo "LANES $$lanes $$run: $$(tail -n 1 $(LANES_OUT)/$$lanes/$$run.log)"; \
+	        log=$(LANES_OUT)/$$lanes/$$run.log; \
+	        if $(call SIMULATE,$(LANES_OUT)/$$lanes/files.f,tfa_tb,+test=$$run +period_ns=10) > $$log 2>&1 \
+	            && grep -qx 'BENCH PASS' $$log; then echo "PASS LANES $$lanes $$run"; \
+	        else echo "FAIL LANES $$lanes $$run: $$(grep -m1 -E '^ERROR|^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	            failed=$$((failed + 1)); fi; \
 	    done; \
-	done
+	done; \
+	test $$failed -eq 0
 
 # The lane check must fail on a copy of the sources whose framer writes the
 # trailer's CRC without its final inversion, at LANES 3
@@ -106,7 +110,7 @@ lanes-fault:
 	! cmp -s rtl/tfa_framer.sv $(LANES_FAULT)/rtl/tfa_framer.sv
 	if $(MAKE) --no-print-directory lanes LANES_TESTED=3 LANES_RTL=$(LANES_FAULT)/rtl \
 	    LANES_OUT=$(LANES_FAULT)/runs > $(LANES_FAULT)/lanes.log 2>&1; then \
-	    grep '^LANES' $(LANES_FAULT)/lanes.log; echo "the lane check missed a trailer CRC without its inversion"; exit 1; fi
+	    grep -E '^(PASS|FAIL|LANES) ' $(LANES_FAULT)/lanes.log; echo "the lane check missed a trailer CRC without its inversion"; exit 1; fi
 	grep '^FAIL' $(LANES_FAULT)/lanes.log
 	grep -q '^BENCH FAIL' $(LANES_FAULT)/runs/3/packer.log
 	grep -q '^BENCH FAIL' $(LANES_FAULT)/runs/3/beats.log
@@ -590,7 +594,7 @@ scan-shift: $(BUILD)/place/3_place.odb
 	tclsh tests/scan/chain_include.tcl $(BUILD)/place/scan_chains.txt $(BUILD)/place/scan_chains.svh
 	$(call SIMULATE,tests/scan/shift.f,tfa_shift_tb,,+incdir+$(BUILD)/place $(BUILD)/place/3_place.v) \
 	    > $(BUILD)/place/shift.log 2>&1 || { tail -n 20 $(BUILD)/place/shift.log; exit 1; }
-	grep 'SCAN SHIFT' $(BUILD)/place/shift.log
+	grep '^SCAN SHIFT PASS' $(BUILD)/place/shift.log
 
 # The shift simulation must fail on a netlist with two flops of a chain swapped
 scan-shift-fault: $(BUILD)/place/3_place.odb
@@ -611,7 +615,7 @@ scan-shift-final: $(BUILD)/final/6_final.odb
 	$(call SIMULATE_TIMED,tests/scan/shift.f,tfa_shift_tb,,+incdir+$(SHIFT_FINAL) $(BUILD)/final/6_final.v,tfa_shift_tb.dut,$(SHIFT_FINAL)/6_final_slow.sdf) \
 	    > $(SHIFT_FINAL)/shift.log 2>&1 || { tail -n 20 $(SHIFT_FINAL)/shift.log; exit 1; }
 	$(call SIM_TIMING_CLEAN,$(SHIFT_FINAL)/shift.log) || { echo "setup or hold checks failed during the shift"; exit 1; }
-	grep 'SCAN SHIFT' $(SHIFT_FINAL)/shift.log
+	grep '^SCAN SHIFT PASS' $(SHIFT_FINAL)/shift.log
 
 # The timed shift must fail when the core clock's root arrives 25 ns late
 scan-shift-final-fault: scan-shift-final
@@ -630,7 +634,8 @@ xcheck: $(BUILD)/synth/tfa.v
 	    || { tail -n 20 build/xcheck/rtl.log; exit 1; }
 	$(call SIMULATE,tests/xcheck/xcheck.f,tfa_xcheck_tb,,$(BUILD)/synth/tfa.v) > build/xcheck/synth.log 2>&1 \
 	    || { tail -n 20 build/xcheck/synth.log; exit 1; }
-	grep -h 'XCHECK' build/xcheck/rtl.log build/xcheck/synth.log
+	grep '^XCHECK PASS' build/xcheck/rtl.log
+	grep '^XCHECK PASS' build/xcheck/synth.log
 
 # The X check must fail on an RTL copy with one reset removed
 xcheck-fault:
