@@ -47,6 +47,7 @@ signoff-09        44bc3f2  sign-off    +1.034 ns         0           +0.027 ns  
 views-02          44bc3f2  views       n/a               n/a         n/a        n/a       n/a    783,866 um2, 50.6%
 signoff-10        d992e7e  sign-off    +1.034 ns         0           +0.027 ns  0         0      783,866 um2, 50.6%
 drc-extra-02      d992e7e  DRC         n/a               n/a         n/a        n/a       0      783,866 um2, 50.6%
+lanes-01          b799358  RTL         n/a               n/a         n/a        n/a       n/a    8 of 8 runs pass
 ================  =======  ==========  ================  ==========  =========  ========  =====  ====================
 
 Hold before the clock tree is ideal-clock hold at the line-buffer address
@@ -90,3 +91,6 @@ arrays, whose sign-off run ended in SIGNOFF PASS while one own check failed, and
 run signoff-10 repeats it from a clean checkout after the fix of that check.
 Run views-02 compares the hand-off views of that layout with those of
 release 1.2, and run drc-extra-02 ran the PDK's extra DRC rules on its GDS.
+Run lanes-01 ran the bench at 2, 3, 4 and 6 lanes with the lane check that
+judges each run by its verdict line, on the RTL of release 2.0, and shows its
+fault target failing against the check as it was.
