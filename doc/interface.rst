@@ -109,9 +109,11 @@ reset.
 
 A close divides the beats between views at the ports. Beats accepted before
 ready falls for a close belong to the closing view, and beats accepted after
-ready rises again belong to the next. Ready falls a few core cycles after the
-trigger edge that closes the view, through the synchronizer and the edge
-detector.
+ready rises again belong to the next. Ready is 0 from the fourth rising
+``clk_core`` edge after the trigger edge that closes the view, through the two
+synchronizer stages, the edge detector and the ready register. A trigger edge
+within the setup and hold window of a clock edge may move this by one edge
+either way.
 
 4. Link port
 ============
@@ -214,8 +216,10 @@ Address  Name           Access  Reset  Function
 reset only. ``MODULE_ID`` and ``K_INIT`` take effect at the next close, and
 ``EDGE`` when the core copy loads, a few cycles of each clock after the write
 (section 8). ``VIEWS``, ``LATE`` and ``LOST`` read snapshots of counters in
-the core, which the core reset clears. After a ring reset they read 0 until
-the first snapshot arrives, a few ring cycles after the release.
+the core, which the core reset clears. Outside a reset and its flush, a read
+returns a value that the counter held at most 400 ns (ten ring cycles)
+earlier. After a ring reset they read 0 until the first snapshot arrives, a
+few ring cycles after the release.
 
 6. Trigger and test ports
 =========================
@@ -273,8 +277,10 @@ following table.
 +----------------+------------------------------------------------+------------------------------------------------+
 | ``rst_link_n`` | ``link_valid``, ``link_first`` and             | The frame that was in progress at the          |
 |                | ``link_last`` are 0. The readout and ring      | assertion is dropped, and so is a frame that   |
-|                | ports work as usual.                           | starts before the link side is out of reset.   |
-|                |                                                | The next frame sent is complete.               |
+|                | ports work as usual.                           | starts before the flush that follows the       |
+|                |                                                | release has ended, at most 300 ns after the    |
+|                |                                                | later of the link and core releases. The next  |
+|                |                                                | frame sent is complete.                        |
 +----------------+------------------------------------------------+------------------------------------------------+
 | ``rst_ring_n`` | ``ring_out_data`` and ``ring_out_frame`` are   | ``MODULE_ID``, ``K_INIT`` and ``SCRATCH`` hold |
 |                | 0, and the input bytes are ignored, so a       | their reset values, which take effect at the   |
@@ -286,8 +292,8 @@ following table.
 +----------------+------------------------------------------------+------------------------------------------------+
 
 When the core and link resets overlap, the link FIFO stays empty until both
-sides are out of reset and the flush that follows has ended, a few cycles of
-each clock later.
+sides are out of reset and the flush that follows has ended, at most 300 ns
+after the later release.
 
 8. Requests that meet
 =====================
@@ -345,7 +351,10 @@ outcome.
 | out of reset                       |                                                                          |
 +------------------------------------+--------------------------------------------------------------------------+
 | A trigger edge while a close is    | The trigger is lost. ``LOST`` is incremented, saturating at 255, and the |
-| pending                            | closing view carries ``LOST`` = 1.                                       |
+| pending                            | closing view carries ``LOST`` = 1. An edge that reaches the block less   |
+|                                    | than five core cycles before ready rises again may be lost or may close  |
+|                                    | the next view. The order is free. A next view closed so soon may hold no |
+|                                    | beats, since ready need not rise between the two closes.                 |
 +------------------------------------+--------------------------------------------------------------------------+
 | A trigger edge while the previous  | The close waits for the stream to finish. ``LATE`` is incremented,       |
 | view is still streaming            | saturating at 255, and the closing view carries ``LATE`` = 1.            |

@@ -225,10 +225,12 @@ A close that had to wait for the previous stream in step 3 is late. The late
 counter is incremented, saturating at 255, and the header of the closed view
 carries ``LATE`` = 1.
 
-A rising edge while a close is pending is lost. The lost counter is
-incremented, saturating at 255, and a lost flag is set. The flag is carried as
-``LOST`` = 1 by the header of the next view to close, and cleared by that
-close. It covers any number of lost triggers since the previous close.
+A rising edge judged while a close is pending, up to the cycle that ends with
+the swap of step 4, is lost, and a later edge starts the next close. The lost
+counter is incremented, saturating at 255, and a lost flag is set. The flag is
+carried as ``LOST`` = 1 by the header of the next view to close, and cleared
+by that close. It covers any number of lost triggers since the previous
+close.
 
 3.4 View numbers and counters
 -----------------------------
