@@ -89,5 +89,13 @@ reliance on the exit status:
 
 No layout was built for this run: the RTL, constraints and layout are those
 of release 2.0. The release run signoff-10 is not repeated, and its lane
-check could not fail; this run stands in for it on the same RTL. The scan
-shift and X check were not run here; CI runs them.
+check could not fail; this run stands in for it on the same RTL. The routed
+scan shift (``make scan-shift-final``) was not run, since it needs the
+routed layout.
+
+5. CI
+=====
+
+``.ci/run`` in a clean clone of commit b799358 with an empty ``HOME``: 22 of
+22 steps passed in 4 min 2 s, among them ``lanes``, ``lanes-fault``, the
+placed scan shift and the X check with their PASS lines.
