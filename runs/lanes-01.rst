@@ -90,8 +90,11 @@ reliance on the exit status:
 No layout was built for this run: the RTL, constraints and layout are those
 of release 2.0. The release run signoff-10 is not repeated, and its lane
 check could not fail; this run stands in for it on the same RTL. The routed
-scan shift (``make scan-shift-final``) was not run, since it needs the
-routed layout.
+scan shift with its new PASS line, ``make scan-shift-final THREADS=4`` from
+an empty build folder at commit 7d69eed, rebuilt the layout of release 2.0
+(final DEF MD5 daf4a87d..., as in run signoff-10) and passed: "SCAN SHIFT
+PASS: 23222 output and 7994 position checks over 8 chains", with no timing
+check violation.
 
 5. CI
 =====
